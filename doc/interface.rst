@@ -148,8 +148,8 @@ ignore writes.
      - ``ID``
      - [31:0]
      - RO
-     - 0x50570100
-     - block identity
+     - 0x50570101
+     - block identity and revision
    * - ``0x00004``
      - ``STATUS``
      - [0]
@@ -243,7 +243,10 @@ word    bits       field               meaning
 3       [10:0]     ``timer``           concatenation or reassembly timer in ticks, 0 for none
 ======  =========  ==================  ==============================================================
 
-Values of ``cell_count`` and ``sdu_max`` outside their ranges are not supported.
+A commit is checked against the ranges of the fields that its mode uses: ``cell_count`` (1 to
+28) in modes 1 and 2, and ``sdu_max`` (1 to 192) in mode 3. A value outside its range is
+refused. A commit with mode 0 is never refused for these fields, so a VC can always be
+disabled by writing zeros, and the field that a mode does not use is not checked.
 
 State record, reset to zero except ``seq = 1``:
 
@@ -268,8 +271,11 @@ word    bits       field               meaning
 A write of static words 0 to 2 goes to one staging register shared by all VCs and is
 answered OKAY at once (the VC in the address is not used). A write of static word 3 commits
 ``{staging word 0, word 1, word 2, written word}`` to the addressed VC in one engine
-operation. It is answered OKAY, or ERROR when the commit is refused (below), in which case
-nothing changes and the staging register keeps its words.
+operation. It is answered OKAY, or ERROR when the commit is refused, in which case nothing
+changes: the VC's static and state records, its open packet and the staging register stay as
+they were. A commit is refused when a field is out of range (above), and when it must close a
+packet while the engine's parked descriptor register is full (see "Meeting requests"). Where
+both apply, the write gets one ERROR.
 
 A write of state word 3 sets ``seq`` to ``ahb_hwdata[31:16]`` and ignores the other bits.
 Software must not write 0, because 0 means an unsequenced packet.
@@ -334,6 +340,13 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - commit that must close a packet while a descriptor is parked
      - Refused with ERROR and no change while the engine's parked descriptor register is full.
        Software retries the word 3 write. Other AHB accesses continue.
+   * - commit with a field out of range, and a cell or a sweep visit on one VC
+     - Refused with ERROR before it reaches the engine, so it takes no engine operation. Cells
+       and sweep visits before and after it see the old configuration: an open packet
+       continues, and closes at its old ``cell_count``, ``sdu_max`` or timer.
+   * - commit with a field out of range that must also close a packet while a descriptor is
+       parked
+     - One ERROR and no change, as for either refusal alone.
    * - staging writes for different VCs
      - The staging register holds the last write of each word, whatever its VC. Software writes
        words 0 to 3 of one VC in order.
@@ -392,3 +405,11 @@ Resets
 A fabric reset alone also clears the staging register. An access that was already with an
 engine completes (a commit takes effect) and its answer is dropped. A core reset alone leaves
 the slave and the staging register as they are.
+
+Revisions
+---------
+
+Revision 0x50570101 differs from 0x50570100 (release 1.0) in two points. ``ID`` reads
+0x50570101, and a commit with ``cell_count`` or ``sdu_max`` out of range for its mode is
+refused with ERROR. Release 1.0 took such a commit and left the behaviour of the VC
+unspecified.

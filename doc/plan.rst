@@ -139,6 +139,11 @@ Static words 0 to 2 are written to a staging register in ``pwe_csr``. The write 
 commits the staging words and word 3 to the VC in one engine operation. The staging register
 is shared by all VCs, so software writes words 0, 1, 2 and 3 of one VC in that order.
 
+From revision 0x50570101, ``pwe_csr`` checks the written word 3 in its decode cycle. A commit
+whose ``cell_count`` (modes 1 and 2) or ``sdu_max`` (mode 3) is out of range is answered
+ERROR there, by the path that refuses writes of state words 0 to 2, and never reaches an
+engine. The engine's own refusal, for a full parked descriptor register, is unchanged.
+
 When the VC holds an open packet (or a ``discarding`` SDU) and the new word disables the VC
 or changes the mode, either label, either TTL, ``cell_count`` or ``sdu_max``, the same
 operation closes the packet under the old configuration and clears the running state except
