@@ -1,5 +1,6 @@
-lassign $argv netlist stages work threads golden     ;# from the project root
+lassign $argv netlist stages work threads golden design search     ;# from the project root
 if {$threads eq ""} { set threads 4 }
+if {$design eq ""} { set design design.json }
 set platform $::env(PLATFORM_DIR)
 set top pwe
 
@@ -28,7 +29,7 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_2048x39 fakeram_256x64}
 
 # REFERENCE
 # The scan outputs are not compared: the RTL ties them low and the layout stitches them.
-set source [open design.json]
+set source [open $design]
 regexp {"files":\s*\[([^\]]*)\]} [read $source] -> names
 close $source
 set files [lmap name [regexp -all -inline {"[^"]+"} $names] { string trim $name {"} }]
@@ -80,9 +81,15 @@ if {$golden ne ""} {
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join [lmap lib $libs { string cat ' $lib ' }] {, }]\]"
+# A search for the points that differ pairs every register one to one, in the same
+# polarity, and lists each point that differs or stays open.
 if {$golden ne ""} {
   puts $job "registers: paired"
-  puts $job "polarity: either"
+  if {$search eq "points"} {
+    puts $job "search: points"
+  } else {
+    puts $job "polarity: either"
+  }
   puts $job "controls: plain"
   puts $job "cloned_gates: allow"
 } else {

@@ -1,5 +1,6 @@
-lassign $argv out_dir threads top        ;# from the project root
+lassign $argv out_dir threads top design        ;# from the project root
 if {$top eq ""} { set top pwe }
+if {$design eq ""} { set design design.json }
 set platform $::env(PLATFORM_DIR)
 file mkdir $out_dir
 
@@ -37,7 +38,7 @@ set_dont_use {
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # DESIGN
-set source [open design.json]
+set source [open $design]
 regexp {"files":\s*\[([^\]]*)\]} [read $source] -> names
 close $source
 set files [lmap name [regexp -all -inline {"[^"]+"} $names] { string trim $name {"} }]

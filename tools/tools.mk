@@ -14,11 +14,14 @@ export PLATFORM_DIR
 tools_default_goal := $(.DEFAULT_GOAL)
 
 # SYNTHESIS
-SYNTH_DIR = build/pwe/synth
+# DESIGN_JSON names the design's files; the ECO gives its patched copy.
+DESIGN_JSON ?= design.json
+SYNTH_DIR ?= build/pwe/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/pwe.v
 SYNTH_SDC = $(SYNTH_DIR)/pwe.sdc
 SYNTH_STAGES = $(SYNTH_DIR)/stages
-SYNTH_SOURCES = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl
+SYNTH_RTL ?= $(wildcard rtl/*.sv)
+SYNTH_SOURCES = $(DESIGN_JSON) $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -26,26 +29,44 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_SOURCES)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(THREADS) pwe $(DESIGN_JSON) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
 # Each job runs in its own folder, from the stages that synthesis left as hints.
-EQUIV_DIR = build/pwe/equiv
+EQUIV_DIR ?= build/pwe/equiv
 LAYOUT_NETLIST ?= build/pwe/layout/final.v
 
 .PHONY: equiv-synth equiv-layout
 equiv-synth: $(SYNTH_NETLIST)
-	tclsh tools/equiv_job.tcl $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synth $(THREADS)
+	tclsh tools/equiv_job.tcl $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synth $(THREADS) "" $(DESIGN_JSON)
 	cd $$(readlink -f $(EQUIV_DIR)/synth) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
 	tail -1 $(EQUIV_DIR)/synth/run.log
 
 # The layout netlist is proved equal to the synthesized netlist, register by register;
 # equiv-synth proves that one equal to the RTL.
 equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
-	tclsh tools/equiv_job.tcl $(LAYOUT_NETLIST) "" $(EQUIV_DIR)/layout $(THREADS) $(SYNTH_NETLIST)
+	tclsh tools/equiv_job.tcl $(LAYOUT_NETLIST) "" $(EQUIV_DIR)/layout $(THREADS) $(SYNTH_NETLIST) $(DESIGN_JSON)
 	cd $$(readlink -f $(EQUIV_DIR)/layout) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
 	tail -1 $(EQUIV_DIR)/layout/run.log
+
+# ECO DIFFERENCE
+# The register inputs whose logic differs between the release's synthesized netlist and the
+# ECO's reference netlist, from the checker's diagnosis of the two. The job is expected to
+# find a difference; equality or an undecided point stops the ECO.
+ECO_DIR = build/pwe/eco
+ECO_REFERENCE = $(ECO_DIR)/synth/pwe.v
+ECO_POINTS = $(ECO_DIR)/changed_points.txt
+ECO_DIFFERENCE_DIR = $(ECO_DIR)/difference
+ECO_NETLIST_HOOK = tools/eco_netlist.tcl
+
+$(ECO_POINTS): $(ECO_REFERENCE) $(SYNTH_NETLIST) tools/equiv_job.tcl tools/eco_points.py
+	tclsh tools/equiv_job.tcl $(ECO_REFERENCE) "" $(ECO_DIFFERENCE_DIR) $(THREADS) $(SYNTH_NETLIST) "" points
+	cd $$(readlink -f $(ECO_DIFFERENCE_DIR)) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	$(or $(PYTHON),python3) tools/eco_points.py $(ECO_DIFFERENCE_DIR)/report.json $(ECO_DIFFERENCE_DIR)/exit_code > $@.new
+	mv $@.new $@
+	cat $@
 
 # ------------------------------------------------------------------------------------------
 # SIMULATION
@@ -57,24 +78,25 @@ simulate_netlist = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top $(1) $
 # The testbench runs in the simulator from the project root, once for each entry of the
 # bench's plusargs in design.json, with the first clock's period added last as sign-off
 # does. The file list holds the design, the macro and clock gate models, then the bench.
-BENCH_DIR = build/pwe/bench
+BENCH_DIR ?= build/pwe/bench
+BENCH_ROOT ?= .
 BENCH_LIST = $(BENCH_DIR)/files.f
-BENCH_MODELS = $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv tb/pwe_probes.sv
+BENCH_MODELS = $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_ROOT)/tb/pwe_probes.sv
 BENCH_INFO = $(or $(PYTHON),python3) scripts/bench_files.py
-BENCH_SIM = $(SIMULATOR) sim -f $(BENCH_LIST) --top $(shell $(BENCH_INFO) top design.json) \
-  --timescale $(shell $(BENCH_INFO) timescale design.json) --threads $(THREADS)
+BENCH_SIM = $(SIMULATOR) sim -f $(BENCH_LIST) --top $(shell $(BENCH_INFO) top $(DESIGN_JSON)) \
+  --timescale $(shell $(BENCH_INFO) timescale $(DESIGN_JSON)) --threads $(THREADS)
 
 # Random start states for the resets and the workload
 BENCH_RANDOM_TESTS = resets workload
 BENCH_RANDOM_SEEDS = 1 2 3
-BENCH_RANDOM = --two-state=random:$$seed --two-state-module $(shell $(BENCH_INFO) design-top design.json)
+BENCH_RANDOM = --two-state=random:$$seed --two-state-module $(shell $(BENCH_INFO) design-top $(DESIGN_JSON))
 
 .PHONY: bench bench-random bench-list
 
 # The list is replaced only when its content changes.
 bench-list:
 	@mkdir -p $(BENCH_DIR)
-	@$(BENCH_INFO) files design.json $(BENCH_MODELS) > $(BENCH_LIST).new
+	@$(BENCH_INFO) files $(DESIGN_JSON) $(BENCH_MODELS) > $(BENCH_LIST).new
 	@if cmp -s $(BENCH_LIST).new $(BENCH_LIST); then rm $(BENCH_LIST).new; else mv $(BENCH_LIST).new $(BENCH_LIST); fi
 
 # Runs each line 'NAME SEED PLUSARGS' of its input with the options given. A run passes
@@ -103,12 +125,12 @@ endef
 # Every run, four-state, simulator seed 1
 bench: bench-list
 	@mkdir -p $(BENCH_DIR)/four_state
-	@$(BENCH_INFO) runs design.json | $(call bench_loop,four_state,--seed $$seed)
+	@$(BENCH_INFO) runs $(DESIGN_JSON) | $(call bench_loop,four_state,--seed $$seed)
 
 bench-random: bench-list
 	@mkdir -p $(BENCH_DIR)/random
 	@for seed in $(BENCH_RANDOM_SEEDS); do \
-	  $(BENCH_INFO) runs design.json $(BENCH_RANDOM_TESTS) --seed $$seed; \
+	  $(BENCH_INFO) runs $(DESIGN_JSON) $(BENCH_RANDOM_TESTS) --seed $$seed; \
 	done | $(call bench_loop,random,--seed $$seed $(BENCH_RANDOM))
 
 .DEFAULT_GOAL := $(tools_default_goal)
