@@ -145,3 +145,78 @@ Testbench runs are named by their ``+test`` argument.
        ``hreadyout`` low in that data phase until it is out of reset and has served it.
      - ``+test=resets``, an access in the first ``hclk`` cycle after each ``hresetn``
        release.
+
+ECO 1
+-----
+
+The change to revision 0x50570101 and its ECO plan (``doc/eco.rst``) were reviewed in the
+same way, by working cases through the patched RTL, the ECO scripts and a run of the whole
+ECO. The first finding came from the testbench, written from the specification, before the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-0
+     - A commit of mode 1 with ``cell_count`` 0 is answered ERROR, and then the VC reads the
+       refused word back and its open packet has closed. The range check set ``refused``,
+       but ``to_engine`` was still set, and the engine request is issued from the serve
+       state without looking at ``refused``. In 1.0 the two could never be set together.
+     - high
+     - The range check also clears ``to_engine``, so no engine operation is issued.
+     - ``+test=commit_ranges``: every refused case reads both records back unchanged and
+       checks the open packet's close.
+   * - E1-1
+     - A design that also range-checks writes of state word 3 passes every run: the bench's
+       only ``seq`` write, 0xFFFE0000, reads as an in-range word 3 (mode 3, ``sdu_max``
+       192). A write of ``seq`` = 0x4000 would be refused.
+     - low
+     - The range check applies to static word 3 only (``~access_addr[15]``), which the
+       design already does. The bench writes ``seq`` values whose data would be out of
+       range as a static word 3.
+     - ``+test=commit_ranges``, state word 3 writes answered OKAY and read back
+   * - E1-2
+     - The plan said that the removed fill cells are named as exceptions to sign-off's
+       placement check. They are not, and the check does not count fill: a run without
+       exceptions flagged only the one removed gate.
+     - low
+     - The plan names only the removed gate, listed under ``except``.
+     - ``signoff run signoff/pwe_eco.toml --only frozen``
+   * - E1-3
+     - Without the router's netlist update, the stage's own cone copy adds 64 cells and
+       removes 60 for these three registers, over the goals of 40 and 10.
+     - low
+     - None in the design. The plan says that the copy without the update misses the goals
+       for ECO 1, so the goals fail if the stage ever runs without it.
+     - the goals of the ECO's sign-off configuration
+   * - E1-4
+     - The synthesis of the ECO's reference called itself without end, since the inner
+       make's synthesis rule had the same target as the outer make's rule for the
+       reference.
+     - low
+     - The outer rule is left out of the inner make.
+     - ``make eco_synth`` in a clean clone, and CI
+   * - E1-5
+     - The difference of the two netlists, read from the checker's diagnosis, left between
+       3,813 and 67,704 points undecided in five runs, so the changed registers were not
+       known for certain.
+     - medium
+     - A paired-register search that lists every point that differs or stays open, with
+       the ECO stopping unless none is open.
+     - every ECO run; the list is ``u_csr.refused``, ``u_csr.to_engine`` and
+       ``u_csr.xrdata[0]``
+
+Checked and found sound: the range check's fields and bounds, one answer whatever refusals
+meet, no staging, counter or engine change on a refused commit, a core or fabric reset in
+each cycle of a refused access, the AHB answer on ``hclk``, the new paths' timing (setup
++19.9 ps or more at SS, hold +70 ps or more at FF in the reviewed layout), equality of the
+target and ECO netlists with the reference, and that no start cell moved, was resized or
+changed its clock, scan enable or scan input. The testbench cannot see whether a refused
+commit takes an engine operation, a refused commit meeting a reset, or the refusal's
+latency. It runs RTL only, so the netlist rests on the equivalence checks.

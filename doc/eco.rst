@@ -51,7 +51,9 @@ How the ECO is built
 4. The ECO stage reads the release's routed database and brings it to the target netlist
    with the router's netlist update, which keeps every cell that still serves and mends the
    changed logic with as few gates as it finds. Without that command the stage copies the
-   cones itself, as in step 3.
+   cones itself, as in step 3. For ECO 1 that copies 64 cells and removes 60, over the goals
+   below, because synthesis built the read data logic of ``xrdata[0]`` differently from the
+   release and only gates with the same inputs on the same pins are reused.
 5. Only the fill within 2 um (one row up and down) of each new cell is removed. The new
    cells are placed at the mean of the pins on their nets and legalized with every start
    cell locked, so no start cell moves.
@@ -83,8 +85,10 @@ cells removed      2         at most 10
 nets rerouted      60        at most 200, for the router's repair of neighbours
 =================  ========  ====================================================
 
-The removed fill cells are not counted above. They are named in the ECO's sign-off
-configuration as exceptions to the placement check.
+The removed fill cells are not counted above, and sign-off's placement check does not count
+them either. The one removed gate is named under ``except`` in the ECO's sign-off
+configuration, so a rerun that removes another gate fails that check until the list is
+looked at again.
 
 Checks
 ------
