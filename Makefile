@@ -11,7 +11,7 @@ REPORTS = $(LAYOUT_DIR)/reports
 NETLIST ?= $(SYNTH_NETLIST)
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
-HANDOFF_DIR = build/$(DESIGN)/handoff
+HANDOFF_DIR ?= build/$(DESIGN)/handoff
 HANDOFF_SDCS = $(foreach mode,$(MODES),$(HANDOFF_DIR)/constraints/$(DESIGN)_$(mode).sdc)
 HANDOFF_SEQ_DIR = $(HANDOFF_DIR)/check_libraries
 CORNERS = slow typical fast
@@ -20,8 +20,8 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export NETLIST SDC_FUNC LAYOUT_DIR HANDOFF_DIR
 
-.PHONY: floorplan scan pdn place cts route eco final handoff clock_report bank_read_slack \
-  pins bumps ir_estimate image congestion_image check_floorplan check_flow check_handoff early clean_layout FORCE
+.PHONY: floorplan scan pdn place cts route eco final handoff_views clock_report bank_read_slack \
+  pins bumps ir_estimate image congestion_image check_floorplan check_flow check_views early clean_layout FORCE
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan: $(LAYOUT_DIR)/2_scan.odb
@@ -31,7 +31,7 @@ cts: $(LAYOUT_DIR)/5_cts.odb $(REPORTS)/5_cts_timing_summary.rpt
 route: $(LAYOUT_DIR)/6_route.odb $(REPORTS)/6_route_timing_summary.rpt
 eco: $(LAYOUT_DIR)/final.odb $(REPORTS)/final_timing_summary.rpt clock_report bank_read_slack
 final: $(LAYOUT_DIR)/final.gds
-handoff: $(HANDOFF_DIR)/pwe.lef $(HANDOFF_DIR)/pwe.v $(HANDOFF_DIR)/pwe.gds $(HANDOFF_SDCS)
+handoff_views: $(HANDOFF_DIR)/pwe.lef $(HANDOFF_DIR)/pwe.v $(HANDOFF_DIR)/pwe.gds $(HANDOFF_SDCS)
 clock_report: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REPORTS)/clock_$(mode)_$(corner).rpt))
 bank_read_slack: $(REPORTS)/bank_read_slack.rpt
 
@@ -169,7 +169,7 @@ $(HANDOFF_DIR)/constraints/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/pwe_slow.spef $(HANDO
 # extraction and the kit's libraries against the slow figures of the last sign-off run.
 # Every check runs even when another fails.
 STA ?= sta
-SIGNOFF_DIR = build/signoff/$(DESIGN)
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 
 # The copy of the kit's sequential libraries for scan shift, without the clock gates' arc
 # condition.
@@ -180,7 +180,7 @@ $(HANDOFF_SEQ_DIR)/stamp:
 	done
 	touch $@
 
-check_handoff: $(HANDOFF_DIR)/pwe.lef $(HANDOFF_DIR)/pwe.v $(HANDOFF_SDCS) $(HANDOFF_SEQ_DIR)/stamp
+check_views: $(HANDOFF_DIR)/pwe.lef $(HANDOFF_DIR)/pwe.v $(HANDOFF_SDCS) $(HANDOFF_SEQ_DIR)/stamp
 	status=0; \
 	tclsh scripts/check_abstract.tcl $(HANDOFF_DIR)/pwe.lef flow/pins.csv | tee $(LOGS)/check_abstract.log || status=1; \
 	$(OPENROAD) -no_splash -exit scripts/check_views_read.tcl > $(LOGS)/check_views_read.log 2>&1 || status=1; \
@@ -229,7 +229,7 @@ congestion_image: $(LAYOUT_DIR)/5_cts.odb
 # The drop analysis's feed points in the sign-off settings follow the outline and the M9
 # straps. The target writes them again and fails when they changed, so a drift shows.
 bumps:
-	$(PYTHON) scripts/make_bumps.py --settings flow/settings.tcl --update signoff/$(DESIGN).toml
+	$(PYTHON) scripts/make_bumps.py --settings flow/settings.tcl --update signoff/$(DESIGN)_common.toml
 
 # DROP ESTIMATE
 # The static drop of each supply, fed at the bumps of the sign-off settings, with the
@@ -247,7 +247,9 @@ ir_estimate: $(LAYOUT_DIR)/final.odb
 	exit $$status
 
 # CHECKS
-check_floorplan: $(LAYOUT_DIR)/4_place.def
+FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/4_place.def
+
+check_floorplan: $(FLOORPLAN_CHECK_DEF)
 	CHECK_DEF=$< $(ROUTER) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|ERROR)'
 
 # The finished layout against the flow's own bars: macros, supplies, routing, router
@@ -268,11 +270,11 @@ clean_layout:
 # OWN SIGN-OFF SCRIPTS
 # The scan shift, the reset simulations and the figures that the sign-off command doesn't
 # judge. They run on the layout in OWN_DEF; make signoff gives them the final one.
-OWN_DIR = build/$(DESIGN)/signoff_own
+OWN_DIR ?= build/$(DESIGN)/signoff_own
 OWN_DEF ?= $(LAYOUT_DIR)/4_place.def
 OWN_RUN = $(OWN_DIR)/$(basename $(notdir $(OWN_DEF)))
 OWN_PENDING = signoff/pending
-design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
 RTL_FILES = $(call design_list,files)
 MACRO_MODELS = $(wildcard tb/macros/*.sv)
 MACRO_LEFS = $(foreach macro,$(call design_list,macros),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -295,45 +297,151 @@ $(OWN_RUN)/scan_shift_sim.log: $(OWN_RUN)/pwe_sim.v $(OWN_RUN)/scan_shift.args t
 scan_shift: $(OWN_RUN)/scan_chains.txt $(OWN_RUN)/scan_shift_sim.log
 	tclsh scripts/scan_shift.tcl $^ $(OWN_PENDING) | tee $(OWN_RUN)/scan_shift.log
 
-$(OWN_DIR)/x_after_reset_rtl.log: design.json $(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) tb/scan/pwe_reset_x_tb.sv
+$(OWN_DIR)/x_after_reset_rtl.log: $(DESIGN_JSON) $(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) tb/scan/pwe_reset_x_tb.sv
 	mkdir -p $(OWN_DIR)
 	$(call simulate,pwe_reset_x_tb,tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(RTL_FILES) \
 	  tb/scan/pwe_reset_x_tb.sv) $(call keep_log,$@)
 
 $(OWN_RUN)/x_after_reset_netlist.log: $(OWN_RUN)/pwe_sim.v tb/scan/pwe_reset_x_tb.sv $(MACRO_MODELS)
-	$(call simulate_netlist,pwe_reset_x_tb,$(CELL_MODELS) $(MACRO_MODELS) rtl/pwe_pkg.sv $(OWN_RUN)/pwe_sim.v \
+	$(call simulate_netlist,pwe_reset_x_tb,$(CELL_MODELS) $(MACRO_MODELS) $(filter %/pwe_pkg.sv,$(RTL_FILES)) $(OWN_RUN)/pwe_sim.v \
 	  tb/scan/pwe_reset_x_tb.sv) $(call keep_log,$@)
 
 x_after_reset: $(OWN_DIR)/x_after_reset_rtl.log $(OWN_RUN)/x_after_reset_netlist.log
 	tclsh scripts/x_after_reset.tcl rtl=$(word 1,$^) netlist=$(word 2,$^) $(OWN_PENDING) | tee $(OWN_RUN)/x_after_reset.log
 
 # Reads the last whole sign-off run and the logs of the scripts above; a missing one fails.
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
+PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
+
 signoff_figures:
 	mkdir -p $(OWN_RUN)
-	$(PYTHON) scripts/signoff_figures.py --report build/signoff/$(DESIGN)/report.json \
-	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --placed-def $(LAYOUT_DIR)/4_place.def --final-def $(OWN_DEF) \
+	$(PYTHON) scripts/signoff_figures.py --report $(SIGNOFF_DIR)/report.json \
+	  --floorplan-def $(FLOORPLAN_DEF) --placed-def $(PLACED_DEF) --final-def $(OWN_DEF) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --pin-log $(LOGS)/check_floorplan.log --pending $(OWN_PENDING) \
 	  --bank-report $(REPORTS)/bank_read_slack.rpt --clock-reports $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REPORTS)/clock_$(mode)_$(corner).rpt)) \
 	  --own scan_shift=$(OWN_RUN)/scan_shift.log x_after_reset=$(OWN_RUN)/x_after_reset.log \
 	  | tee $(OWN_RUN)/signoff_figures.log
 
 # SIGN-OFF
-# Every stage is rebuilt from nothing. The sign-off command runs on a pinned number of
-# cores, which its peak memory allows beside nothing else. The layout's own reports and
-# the scripts above run even when the command fails, and each failure fails the target.
-# After a change that moves the main figures, SIGNOFF_FLAGS=--record writes them to
-# runs/signoff.csv in place of comparing them.
+# Every stage of release 1.0 and of ECO 1 is rebuilt from nothing. The sign-off command
+# runs on each configuration in turn, on a pinned number of cores, which its peak memory
+# allows beside nothing else. The own scripts run on each layout even when the command
+# fails, and each failure fails the target. After a change that moves the main figures,
+# SIGNOFF_FLAGS=--record writes them to runs/signoff.csv in place of comparing them.
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(OWN_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(OWN_DIR) $(ECO_DIR) $(ECO_OWN_DIR)
 	$(MAKE) final
+	$(MAKE) eco_final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k OWN_DEF=$(LAYOUT_DIR)/final.def check_floorplan clock_report bank_read_slack \
 	  scan_shift x_after_reset signoff_figures || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco_own || status=1; \
 	exit $$status
+
+# ECO 1
+# Revision 0x50570101 as a functional ECO on the routed database of release 1.0. The
+# patches in eco/ apply to a copy of the RTL, model and testbench, whose synthesis is the
+# reference netlist. A copied file keeps its date while its content is unchanged.
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_STAMPS = $(ECO_LAYOUT)/stamps
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(wildcard rtl/*.sv))
+ECO_OWN_DIR = build/$(DESIGN)/eco_own
+ECO_SIGNOFF_DIR = build/signoff/$(DESIGN)_eco
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.def
+
+.PHONY: eco_source eco_synth eco_change eco_final eco_bench eco_equiv eco_own
+
+eco_source: $(ECO_DESIGN)
+eco_synth: $(ECO_REFERENCE)
+eco_change: $(ECO_LAYOUT)/final.odb
+eco_final: $(ECO_LAYOUT)/final.gds
+
+$(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*/*.sv) scripts/bench_files.py FORCE
+	rm -rf $(ECO_DIR)/patched
+	mkdir -p $(ECO_DIR)/patched $(ECO_SOURCE)
+	cp -r design.json rtl model tb $(ECO_DIR)/patched/
+	for patch in $(ECO_PATCHES); do [ ! -s $$patch ] || patch -s -p1 -d $(ECO_DIR)/patched < $$patch || exit 1; done
+	rsync -rc --delete $(ECO_DIR)/patched/ $(ECO_SOURCE)/
+	$(PYTHON) scripts/bench_files.py relocate $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The synthesis rule itself makes the reference in the inner make.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_REFERENCE): $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN) SYNTH_RTL="$(ECO_RTL)"
+endif
+
+# The target netlist is the release's routed netlist with the changed registers' new cones
+# copied in. The ECO stage brings the routed database to it, on 8 threads like routing.
+eco_target_inputs = $(LAYOUT_DIR)/final.odb $(ECO_REFERENCE) $(ECO_POINTS) flow/settings.tcl flow/eco_graft.tcl \
+  flow/eco_target.tcl
+eco_change_inputs = $(ECO_LAYOUT)/target.v $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(ECO_REFERENCE) \
+  $(ECO_POINTS) flow/settings.tcl flow/eco_graft.tcl flow/eco_change.tcl $(ECO_NETLIST_HOOK) $(SDC_FILES)
+eco_run = ECO_START_DIR=$(LAYOUT_DIR) ECO_REFERENCE=$(ECO_REFERENCE) ECO_POINTS=$(ECO_POINTS) \
+  ECO_TARGET=$(ECO_LAYOUT)/target.v ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) LAYOUT_DIR=$(ECO_LAYOUT) \
+  $(ROUTER) flow/$(1).tcl > $(ECO_LAYOUT)/logs/$(1).log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/$(1).log; exit 1)
+
+# SIGN-OFF SCRIPTS AND HAND-OFF OF THE ECO LAYOUT
+# The release's own rules run in an inner make on the ECO layout. The floorplan check reads
+# the ECO's final DEF, and the sign-off figures take the floorplan and placement figures
+# from the release, which the ECO does not change.
+eco_own:
+	$(ECO_MAKE) -k OWN_DIR=$(ECO_OWN_DIR) OWN_DEF=$(ECO_LAYOUT)/final.def DESIGN_JSON=$(ECO_DESIGN) \
+	  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) FLOORPLAN_CHECK_DEF=$(ECO_LAYOUT)/final.def \
+	  FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/4_place.def \
+	  check_floorplan clock_report bank_read_slack scan_shift x_after_reset signoff_figures
+
+# Release 1.1 is handed off from the ECO layout, and its constraints are checked against the
+# ECO's sign-off run.
+.PHONY: handoff check_handoff
+handoff: $(ECO_LAYOUT)/final.gds
+	$(ECO_MAKE) -o $(ECO_LAYOUT)/final.gds HANDOFF_DIR=$(ECO_HANDOFF_DIR) handoff_views
+
+check_handoff: handoff
+	$(ECO_MAKE) -o $(ECO_LAYOUT)/final.gds HANDOFF_DIR=$(ECO_HANDOFF_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) check_views
+
+# The inner makes that run the release's own rules on the ECO layout skip these.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+$(ECO_STAMPS)/%.md5: FORCE | $$($$*_inputs)
+	@mkdir -p $(ECO_STAMPS) $(ECO_LAYOUT)/logs
+	@md5sum $| > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_LAYOUT)/target.v: $(ECO_STAMPS)/eco_target.md5
+	$(call eco_run,eco_target)
+
+$(ECO_LAYOUT)/final.odb: private override THREADS = 8
+$(ECO_LAYOUT)/final.odb: $(ECO_STAMPS)/eco_change.md5
+	$(call eco_run,eco_change)
+	@grep -E '^(cells_|fill_|nets_)' $(ECO_LAYOUT)/reports/eco_change.rpt
+	@cat $(ECO_LAYOUT)/reports/final_drc_count.rpt
+
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
+
+# The release's GDS writer, on the ECO layout
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb
+	$(ECO_MAKE) $@
+endif
+
+# The patched copy's testbench, and the ECO layout's netlist proved equal to the reference
+# netlist, which is proved equal to the patched RTL.
+eco_bench: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_ROOT=$(ECO_SOURCE) BENCH_DIR=$(ECO_DIR)/bench
+
+eco_equiv: $(ECO_LAYOUT)/final.odb $(ECO_REFERENCE)
+	$(MAKE) --no-print-directory equiv-synth equiv-layout SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN) \
+	  SYNTH_RTL="$(ECO_RTL)" EQUIV_DIR=$(ECO_DIR)/equiv LAYOUT_NETLIST=$(ECO_LAYOUT)/final.v -o $(ECO_LAYOUT)/final.v
 
 # WRITE CROSSBAR PROOF
 # The grant bound by induction at two, four and eight engines, and a search at each size
@@ -360,7 +468,7 @@ prove:
 # make check is the test command. Each step runs in its own make, so that one failure
 # does not hide the others, and the last line counts the steps that passed and failed.
 CI_DIR = build/$(DESIGN)/ci
-CI_STEPS = function synthesis layout flow floorplan early equivalence
+CI_STEPS = function synthesis layout flow floorplan early equivalence eco_function eco_layout eco_equivalence
 
 .PHONY: check $(addprefix ci_,$(CI_STEPS))
 
@@ -397,3 +505,12 @@ ci_early: early
 
 # The last netlist of the flow against the RTL
 ci_equivalence: equiv-layout
+
+# ECO 1: the testbench on the patched copy, the ECO stage through detailed routing on the
+# release database, and its netlist proved equal to the patched RTL
+ci_eco_function: eco_source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco.function
+
+ci_eco_layout: eco_change
+
+ci_eco_equivalence: eco_equiv

@@ -6,7 +6,8 @@ USAGE = """usage:
   bench_files.py files DESIGN [MODEL ...]   design files, the models, then the bench files
   bench_files.py runs DESIGN [TEST ...] [--seed N]
                                             'NAME SEED PLUSARGS' for each run or named test
-  bench_files.py top|design-top|timescale DESIGN"""
+  bench_files.py top|design-top|timescale DESIGN
+  bench_files.py relocate DESIGN FOLDER    the design with its RTL, bench and model in FOLDER"""
 
 
 def runs(design, tests, seed):
@@ -44,6 +45,12 @@ def main(argv):
         print(bench["top"])
     elif command == "design-top":
         print(design["top"])
+    elif command == "relocate":
+        folder = rest[0].rstrip("/")
+        design["files"] = [f"{folder}/{path}" for path in design["files"]]
+        bench["files"] = [f"{folder}/{path}" for path in bench["files"]]
+        design["model"] = f"{folder}/{design['model']}"
+        print(json.dumps(design, indent=2))
     elif command == "timescale":
         print(bench.get("timescale") or "1ns/1ps")
     else:

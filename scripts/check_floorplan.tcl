@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    # Fill of a routed layout takes no part in the utilization
+    continue
   } else {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst

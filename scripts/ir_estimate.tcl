@@ -4,7 +4,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set net_name $::env(IR_NET)
 set out_dir $::env(IR_DIR)
 set power_table $::env(IR_POWER)
-set bump_table [expr {[info exists ::env(IR_BUMPS)] ? $::env(IR_BUMPS) : "signoff/pwe.toml"}]
+set bump_table [expr {[info exists ::env(IR_BUMPS)] ? $::env(IR_BUMPS) : "signoff/pwe_common.toml"}]
 set supply 0.7                      ;# V, typical corner
 set drop_limit 3.0                  ;# percent of the supply
 file mkdir $out_dir
