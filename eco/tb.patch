@@ -26,22 +26,26 @@
  
  A run is chosen by its plusargs (``+test=NAME``). It starts with both resets at their minimum
  lengths, waits for the table clear and prints ``BENCH PASS`` as its last line, or
-@@ -56,6 +57,9 @@
+@@ -56,6 +57,10 @@
                         no free slot, and a clear of every counter
  ``misframe``           framing and tag errors, OAM cells, the register map, static record
                         read-back and dispatch turns
 +``commit_ranges``      the ID of revision 0x50570101, commits at each limit of ``cell_count`` and
 +                       ``sdu_max`` and in mode 0, refused commits among cells and timer closes, a
-+                       retry of word 3 alone, and a refused commit with a descriptor parked
++                       retry of word 3 alone, a refused commit with a descriptor parked, and
++                       ``seq`` writes whose data would be out of range as static word 3
  =====================  ===========================================================================
  
  ``make bench`` runs every entry in the simulator in four states. ``make bench-random`` runs
-@@ -79,6 +83,8 @@
+@@ -79,6 +84,11 @@
    words back, so every bit of the record that is not reserved is stored and read as 0 and
    as 1 at each engine. Writes of state words 0 to 2 between staging writes must be refused and
    leave the staging register alone.
 +- In ``commit_ranges`` both records of a VC are read before and after its refused commits and
 +  must not change. The ID is compared with 0x50570101 itself, not with the design package.
++  The run also writes ``seq`` with data that would be refused as static word 3 in modes 1, 2
++  and 3. Each write must be answered OKAY and read back, and both records of the VC must be as
++  before once ``seq`` is restored.
  - In ``misframe`` each engine in turn gets five one-cell packets at once, more than it has
    room for, while the other engines take cells back to back. Round robin dispatch serves each
    waiting cell within one turn of the engines, so the last of the five packets must leave
@@ -68,7 +72,7 @@
        default: pwe_tb.fail($sformatf("no test named %s", name));
      endcase
    endtask
-@@ -1249,4 +1250,425 @@
+@@ -1249,4 +1250,471 @@
      end
    endfunction
  
@@ -98,6 +102,8 @@
 +    staging_retry(vcs, more);
 +    vcs = {vcs, more};
 +    parked_and_range(vcs, more);
++    vcs = {vcs, more};
++    seq_writes(vcs, more);
 +    vcs = {vcs, more};
 +    wrap_up(vcs);
 +  endtask
@@ -466,6 +472,50 @@
 +    end
 +    pwe_tb.wait_idle(20000);
 +    used = {fill_vcs, closer, held};
++  endtask
++
++  // A write of state word 3 sets seq and is never range-checked, even where its data read as
++  // a static word 3 would be refused. The VC holds an open packet meanwhile.
++  task automatic seq_writes(input vc_list_t taken, output vc_list_t used);
++    logic [15:0] values[$];
++    logic [255:0] kept;
++    int vc;
++
++    used = pick_other_vcs(1, taken);
++    vc = used[0];
++    pwe_tb.configure(vc, pwe_tb.make_cfg(vc, MODE_ONE_TO_ONE, 4, 0, 0));
++    pwe_tb.ahb_sync();
++    repeat (6) begin
++      pwe_tb.send_cell(vc, 3'b000, 0, 0);
++    end
++    pwe_tb.wait_idle(20000);
++    read_records(vc, kept);
++
++    // Modes 1 and 2 with cell_count 0, 29 or 31, mode 3 with sdu_max 0 or 224
++    values = '{16'h4000, 16'h40F8, 16'h8000, 16'h80E8, 16'hC000, 16'hFFFF};
++    foreach (values[index]) begin
++      static_cfg_t word;
++      word = '0;
++      word[31:0] = {values[index], 16'h0};
++      if (!pwe_tb.model.commit_refused(word)) begin
++        pwe_tb.fail($sformatf("seq %04x reads as static word 3 in range", values[index]));
++      end
++      control.set_action(pwe_tb.post_write(TABLE_STATE + 18'(16 * vc + 12), word[31:0], RESP_OKAY,
++                                           $sformatf("seq write of %04x to VC %0d", values[index],
++                                                     vc)),
++                         ACTION_SEQ, vc, 128'(values[index]));
++      void'(pwe_tb.post_read(TABLE_STATE + 18'(16 * vc + 12), {values[index], kept[15:0]},
++                             $sformatf("state word 3 of VC %0d after writing seq %04x", vc,
++                                       values[index])));
++    end
++    pwe_tb.set_seq(vc, int'(kept[31:16]));
++    post_records(vc, kept, "after its seq was written and restored");
++    pwe_tb.ahb_sync();
++
++    repeat (2) begin
++      pwe_tb.send_cell(vc, 3'b000, 0, 0);
++    end
++    pwe_tb.wait_idle(20000);
 +  endtask
 +
 +  // Both records of a VC, static above state, each word 0 first
