@@ -29,3 +29,6 @@ release-1,a150367,sign-off,13.4,0.0,9.9,3,0,22796,145334,"make signoff from a cl
 release-1.0,0cf7abf,sign-off,13.4,0.0,9.9,3,0,22796,145334,"Release run: make signoff and make handoff check_handoff from a clean clone of the release commit, 66 minutes. SIGNOFF PASS with 29 checks, the record compared; every own check and hand-off check passes."
 ci-3,2967a6e,ECO,8.4,0.0,10.2,3,0,22796,145334,"bash .ci/run from a clean clone with an empty home folder: 7 of 7 steps passed in 12 minutes (testbench, coverage and mutants 162 s, synthesis 46 s, flow 277 s, early check 221 s)."
 ci-4,ca0aa7b,ECO,8.4,0.0,10.2,3,0,22796,145334,"bash .ci/run from a clean clone with an empty home folder after the shared library procedure: 7 of 7 steps in 13 minutes, same slacks as ci-3. make handoff check_handoff on the release layout with the same commit passes, 0.00 ps from sign-off at every port."
+eco1-method,f975679,ECO,-354.5,,,,,,,"Trials of the netlist change on the release database: the whole reference netlist undid scan and the tree; a copy of the changed cones added 61 cells and missed setup by 354 ps; a target netlist through the netlist update added 12 and removed 1, setup +8.4 ps after one resize."
+eco1-1,253a3c6,ECO,8.4,0.0,10.2,,0,22797,145350,"ECO stage on the release database: 3 changed register inputs, 17 cells added, 1 removed, 8 new cells resized, 243 fill cells moved aside, 52 nets rerouted, 75 s; setup -150.4 ps after the change, +8.4 ps after the repair."
+signoff-eco1-1,253a3c6,sign-off,13.1,0.0,9.9,,0,22797,145350,"signoff run signoff/pwe_eco.toml --record: SIGNOFF PASS, 29 checks, 49 min; frozen: 17 added, 1 removed, 0 moved, 53 nets rerouted. Every own check passes on the ECO layout."
