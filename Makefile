@@ -165,9 +165,10 @@ $(HANDOFF_DIR)/constraints/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/pwe_slow.spef $(HANDO
 # HAND-OFF CHECKS
 # The abstract against the pin list and the specification's layers, the abstract and slow
 # view read by a top with only the kit's views, each corner's timing view against the port
-# budgets, and each mode's constraints read alone with the hand-off netlist, slow
-# extraction and the kit's libraries against the slow figures of the last sign-off run.
-# Every check runs even when another fails.
+# budgets and against the same paths timed on the last sign-off run's files at that corner,
+# and each mode's constraints read alone with the hand-off netlist, slow extraction and the
+# kit's libraries against the slow figures of the last sign-off run. Every check runs even
+# when another fails.
 STA ?= sta
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 
@@ -185,8 +186,11 @@ check_views: $(HANDOFF_DIR)/pwe.lef $(HANDOFF_DIR)/pwe.v $(HANDOFF_SDCS) $(HANDO
 	tclsh scripts/check_abstract.tcl $(HANDOFF_DIR)/pwe.lef flow/pins.csv | tee $(LOGS)/check_abstract.log || status=1; \
 	$(OPENROAD) -no_splash -exit scripts/check_views_read.tcl > $(LOGS)/check_views_read.log 2>&1 || status=1; \
 	grep -E '^(PASS|OPEN|FAIL) ' $(LOGS)/check_views_read.log || { tail -5 $(LOGS)/check_views_read.log; status=1; }; \
-	tclsh scripts/check_liberty.tcl $(SDC_FUNC) $(HANDOFF_DIR)/pwe.v \
-	  $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/pwe_$(corner).lib) | tee $(LOGS)/check_liberty.log || status=1; \
+	for corner in $(CORNERS); do \
+	  LIBERTY_VIEW=$(HANDOFF_DIR)/pwe_$$corner.lib HANDOFF_NETLIST=$(HANDOFF_DIR)/pwe.v SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	    $(STA) -threads $(THREADS) -no_splash -exit scripts/check_liberty.tcl > $(LOGS)/check_liberty_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|INFO|FAIL) ' $(LOGS)/check_liberty_$$corner.log || { tail -5 $(LOGS)/check_liberty_$$corner.log; status=1; }; \
+	done; \
 	for mode in $(MODES); do \
 	  libraries=; [ $$mode = shift ] && libraries=$(HANDOFF_SEQ_DIR); \
 	  HANDOFF_SEQ_DIR=$$libraries HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/constraints/$(DESIGN)_$$mode.sdc HANDOFF_NETLIST=$(HANDOFF_DIR)/pwe.v \

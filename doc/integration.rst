@@ -246,7 +246,7 @@ The chip must merge the real memories' layout into those cells before its DRC an
        pins on the M9 straps, and each layer that the block uses blocked over the outline
    * - ``pwe_slow.lib``, ``pwe_typical.lib``, ``pwe_fast.lib``
      - timing model of the ports in the functional mode, one for each corner, with each
-       clock's insertion delay
+       clock's insertion delay and the on-chip variation derates in every arc
    * - ``pwe.v``
      - final netlist with the scan chains stitched, without taps, fillers and decaps
    * - ``pwe_slow.spef``, ``pwe_typical.spef``, ``pwe_fast.spef``
@@ -261,7 +261,7 @@ The chip must merge the real memories' layout into those cells before its DRC an
 and the kit's libraries, and compares every endpoint's slow-corner slack with the last
 sign-off run. It also reads the abstract and the slow view in a session with only the kit's
 technology and cell views, and checks the abstract's pin order and layers and each timing
-view's arcs against the port budgets.
+view's arcs against the port budgets and against the sign-off timing of the same paths.
 
 The shift mode has no Liberty view. The chip times scan shift from the netlist, the SPEF and
 ``pwe_shift.sdc``. The kit's clock gate cells carry a condition on their clock arc
@@ -273,33 +273,45 @@ without the condition, as sign-off and ``make check_handoff`` do.
 Timing views against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We compared a few port arcs of the slow and fast views with the sign-off timing of the same
-paths in run release-1: OpenSTA with the sign-off SPEF, the view constraints, zero external
-delay and no driving cell, so that it measures what the arc measures. The Liberty values are
-at a sharp input edge and an output load of 4 fF plus the pin. All figures are in ps.
+The views time each port as sign-off does, derates included, so the chip can use them
+without correction. The router writes the setup and hold arcs with the 5% on-chip variation
+derate of the constraints, but its clock-to-output and through delays without it. The
+hand-off therefore scales the delay tables of these arcs by the design-wide derates of the
+constraints, late arcs by 1.05 and early arcs by 0.95. The clock tree path arcs keep the
+nominal insertion delay.
 
-======  ==================  ======================  ================  ================
-corner  port                arc                     Liberty           sign-off timing
-======  ==================  ======================  ================  ================
-SS      ``cell_data[5]``    setup / hold            -116.9 / 221.2    -116.8 / 221.2
-SS      ``cell_data[105]``  setup / hold            -111.0 / 225.3    -111.0 / 225.2
-SS      ``pkt_ready``       setup / hold            -116.9 / 291.4    -117.1 / 291.3
-SS      ``ahb_hwdata[28]``  setup / hold            24.8 / 33.8       24.8 / 33.8
-SS      ``pkt_data[7]``     clock to output, late   588.4             617.1
-SS      ``pkt_data[7]``     clock to output, early  563.3             535.1
-SS      ``cell_ready``      clock to output, late   585.2             614.0
-SS      ``ahb_hrdata[3]``   clock to output, late   337.1             353.8
-FF      ``cell_data[105]``  setup / hold            -134.1 / 202.8    -134.1 / 202.8
-FF      ``pkt_ready``       setup / hold            -94.6 / 221.6     -94.6 / 221.7
-FF      ``pkt_data[7]``     clock to output, late   368.8             387.3
-FF      ``pkt_data[7]``     clock to output, early  353.9             336.3
-======  ==================  ======================  ================  ================
+``make check_handoff`` times every port of each view again as its arcs measure it, on the
+files of the last sign-off run at the view's corner: its netlist, its extraction, which must
+be the hand-off extraction but for the date line, and its functional constraints with the
+port delays at zero on the port's clock and without driving cells, uncertainties and the
+exceptions from ports. The Liberty values are read at a sharp edge at both pins and an
+output load of 4 fF plus the pin. An arc fails if it is better for the chip than sign-off by
+more than 0.5 ps, that is a setup, hold or late delay smaller or an early delay larger. A
+file of the sign-off run that is missing or does not read, or an arc without a path there,
+fails the check as well.
 
-The input arcs agree within 0.2 ps. The clock-to-output arcs lack the 5% on-chip variation
-derate of the constraints: at SS the late arcs are up to 29 ps short and the early arcs up
-to 28 ps long, at FF 18 ps. Both errors are optimistic for the chip, so a chip that times the
-block from its Liberty views must derate the block's output arcs by 5% (late up, early
-down), or time the block flat from the netlist, the SPEF and the hand-off constraints.
+The table gives the margin of each kind of arc against sign-off in ps, positive where the
+view is the more pessimistic. The figures come from ``make check_handoff`` on the ECO
+layout against sign-off run signoff-eco1-1, and the release 1.0 database gave the same
+ranges against a sign-off timing run of its own. The arcs from ``hresetn`` to ``core_clk``
+are not compared.
+
+========================  =====  ==============  ==============  ==============
+arcs                      count  SS              TT              FF
+========================  =====  ==============  ==============  ==============
+setup                     208    -0.1 to +0.2    -0.1 to +0.1    0.0 to +0.2
+hold                      207    -0.2 to +0.9    -0.1 to +0.6    -0.2 to +0.3
+clock to output, late     317    0.0 to +0.8     0.0 to +0.9     -0.1 to +0.4
+clock to output, early    317    0.0 to +0.7     0.0 to +0.5     0.0 to +0.4
+through, late             2      -0.1            -0.1 to 0.0     0.0 to +0.1
+through, early            2      +0.1            +0.1            +0.1
+========================  =====  ==============  ==============  ==============
+
+At SS, for example, the late arc of ``pkt_data[7]`` is 617.8 ps against 617.1 ps at
+sign-off and its early arc 535.1 ps against 535.1 ps. The views of release 1.0 lack the
+scaling. Against the same run their clock-to-output arcs are up to 34 ps short late and 32 ps
+long early at SS (FF: 21 and 20 ps), and their through arcs up to 3 ps, so a chip that times
+release 1.0 from its views must derate these arcs by 5% itself.
 
 The views also keep arcs from ``hresetn`` to ``core_clk``, from its path into the core's
 reset synchronizer. The chip must treat them as a crossing.

@@ -1,8 +1,13 @@
-lassign $argv sdc_file netlist_file
-set lib_files [lrange $argv 2 end]
-set failures 0
+source flow/settings.tcl
+source scripts/own_check.tcl
 
-source [file join [file dirname [info script]] own_check.tcl]
+set sdc_file $::env(SDC_FUNC)
+set netlist_file $::env(HANDOFF_NETLIST)
+set signoff_dir $::env(SIGNOFF_DIR)
+# One view a session, since sign-off's figures are timed at the view's corner
+set lib_files [list $::env(LIBERTY_VIEW)]
+set tolerance 0.5                   ;# ps by which an arc may be better than sign-off's figure
+set failures 0
 
 # BUDGETS
 # The functional constraints are run with stand-ins for the timing commands, which keep
@@ -391,6 +396,104 @@ proc worst {tables insertion sign point_base worst_of} {
   return $best
 }
 
+# SIGN-OFF TIMING
+# Sign-off's reports give a port's slack against its reference register, with the driving
+# cell and that register's clock reconvergence credit in it, which no arc of a view holds.
+# So every port is timed again as its arcs measure it, on the sign-off run's netlist,
+# parasitics and constraints of the view's corner, with port delays of zero on the port's
+# clock and without driving cells and uncertainties.
+set processes {slow SS typical TT fast FF}
+
+proc read_signoff_session {view_corner netlist_file spef sdc} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  regsub -all {\\\n} $text " " text
+
+  # Exceptions from a port go too: the view's arcs of such a port are plain setup arcs.
+  set kept [lmap line [split $text \n] {
+    if {[regexp {^\s*set_(input_delay|output_delay|driving_cell|clock_uncertainty)\s} $line]
+        || [regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\s.*-from \[get_ports} $line]} continue
+    set line
+  }]
+  set channel [file tempfile copy]
+  puts $channel [join $kept \n]
+  close $channel
+
+  foreach lib [corner_libraries $view_corner] {
+    read_liberty $lib
+  }
+  read_verilog $netlist_file
+  link_design $::design
+  # Sign-off writes its constraints in ns.
+  set_cmd_units -time ns
+  sta::redirect_string_begin
+  set status [catch {read_sdc $copy} problem]
+  set messages [sta::redirect_string_end]
+  set_cmd_units -time ps
+  file delete $copy
+  if {$status} {
+    error "$sdc: $problem"
+  }
+  foreach line [split $messages \n] {
+    if {[regexp -nocase {warning|error} $line]} {
+      error "$sdc: [string trim $line]"
+    }
+  }
+  dict for {name fields} $::clocks {
+    set period [get_property [get_clocks $name] period]
+    if {abs($period - [dict get $fields period]) > 0.001} {
+      error "$sdc: $name has a period of $period ps against [dict get $fields period] ps in $::sdc_file"
+    }
+  }
+  read_spef $spef
+}
+
+# A view and a sign-off run are of the same layout where their extractions agree but for
+# the date line.
+proc same_extraction {first second} {
+  set one [open $first]
+  set other [open $second]
+  set same 1
+  while {$same} {
+    set more [next_line $one line]
+    set same [expr {[next_line $other other_line] == $more && $line eq $other_line}]
+    if {!$more} {
+      break
+    }
+  }
+  close $one
+  close $other
+  return $same
+}
+
+proc next_line {file name} {
+  upvar 1 $name line
+  while {[gets $file line] >= 0} {
+    if {![string match {[*]DATE*} $line]} {
+      return 1
+    }
+  }
+  set line ""
+  return 0
+}
+
+# The worst path end of the given check among the paths that the options select, or ""
+proc worst_end {side role args} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100 -endpoint_path_count 1 -sort_by_slack {*}$args] {
+    if {[$end check_role] eq $role} {
+      return $end
+    }
+  }
+  return ""
+}
+
+# An arc's value for a sharp edge at either pin, the worst of its rise and fall tables
+proc sharp_edge {tables point worst_of} {
+  set sharp [dict merge {related_pin_transition 0.0 constrained_pin_transition 0.0 input_net_transition 0.0} $point]
+  tcl::mathfunc::$worst_of {*}[lmap table $tables {lookup $table $sharp}]
+}
+
 # CORNERS
 foreach lib_file $lib_files {
   set corner [file rootname [file tail $lib_file]]
@@ -600,11 +703,124 @@ foreach lib_file $lib_files {
   if {[llength $other_clock] > 0} {
     puts "INFO ${corner}_other_clock: arcs to a clock other than the port's own, not judged: $other_clock"
   }
+
+  # Sign-off
+  set view_corner [string range $corner [string length ${design}_] end]
+  set process [expr {[dict exists $processes $view_corner] ? [dict get $processes $view_corner] : "none"}]
+  set signoff_netlist $signoff_dir/layout/final.v
+  set signoff_spef $signoff_dir/parasitics/$process.spef
+  set signoff_sdc $signoff_dir/timing/func/$process/effective.sdc
+  set view_spef [file join [file dirname $lib_file] $corner.spef]
+  set absent [lmap path [list $signoff_netlist $signoff_spef $signoff_sdc $view_spef] {
+    expr {[file exists $path] ? [continue] : $path}
+  }]
+  set same [expr {[llength $absent] == 0 && [same_extraction $view_spef $signoff_spef]}]
+  verdict ${corner}_signoff_files $same "sign-off run $signoff_dir at $process: [expr {[llength $absent] > 0
+    ? "missing $absent" : $same ? "extraction the same as $view_spef" : "extraction differs from $view_spef"}]"
+  if {!$same} {
+    continue
+  }
+  if {[catch {read_signoff_session $view_corner $signoff_netlist $signoff_spef $signoff_sdc} problem]} {
+    verdict ${corner}_signoff_read 0 $problem
+    continue
+  }
+
+  set port_clocks {}
+  dict for {port pin} $pins {
+    set bounds [budget $port]
+    if {[dict exists $clocks $port] || [matches_any $port $constant] || ![dict exists $bounds max]} {
+      continue
+    }
+    set clock [lindex [dict get $bounds max] 1]
+    dict set port_clocks $port $clock
+    if {[attribute $pin direction] eq "input"} {
+      set_input_delay 0 -clock $clock [get_ports $port]
+    } else {
+      set_output_delay 0 -clock $clock [get_ports $port]
+    }
+  }
+
+  # Each arc against the same path at sign-off. The margin is what the arc gives away to
+  # sign-off's figure: a setup, hold or late delay larger, an early delay smaller.
+  set compared {}
+  set better {}
+  set unfigured {}
+  set registers {}
+  dict for {port clock} $port_clocks {
+    set pin [dict get $pins $port]
+    set period [dict get $clocks $clock period]
+    set load [dict create total_output_net_capacitance [expr {$output_load + [attribute $pin capacitance 0]}]]
+    foreach timing [timing_groups $pin] {
+      dict with timing {}
+      if {$type eq "combinational" && [dict exists $port_clocks $related] && [dict get $port_clocks $related] eq $clock} {
+        set kind [expr {$early ? "through_early" : "through_late"}]
+        set paths [list -from [get_ports $related] -to [get_ports $port]]
+      } elseif {$related ne $clock} {
+        continue
+      } elseif {$type in {setup_rising hold_rising}} {
+        set kind [lindex [split $type _] 0]
+        set paths [list -from [get_ports $port] -to [get_clocks $clock]]
+      } elseif {$type eq "rising_edge"} {
+        set kind [expr {$early ? "early" : "late"}]
+        set paths [list -from [get_clocks $clock] -to [get_ports $port]]
+      } else {
+        continue
+      }
+      if {$kind in {setup hold}} {
+        set value [sharp_edge [tables_of [list $group] {rise_constraint fall_constraint}] {} max]
+      } else {
+        set value [sharp_edge [tables_of [list $group] {cell_rise cell_fall}] $load \
+          [expr {[string match *early $kind] ? "min" : "max"}]]
+      }
+      set side [expr {$kind in {hold early through_early} ? "min" : "max"}]
+      set role [dict get {setup setup hold hold late {output setup} early {output hold}
+        through_late {output setup} through_early {output hold}} $kind]
+      set end [worst_end $side $role {*}$paths]
+
+      # A path that passes the block from an input can be worse than those from the
+      # registers, which alone make the clock-to-output arc.
+      if {$end ne "" && $type eq "rising_edge"
+          && [string first / [get_full_name [get_property $end startpoint]]] < 0} {
+        if {![dict exists $registers $clock]} {
+          dict set registers $clock [all_registers -clock $clock -clock_pins]
+        }
+        set end [worst_end $side $role -from [dict get $registers $clock] -to [get_ports $port]]
+      }
+      # With port delays of zero and no uncertainty, a setup or late figure is the period
+      # less the slack, a hold figure the slack negated and an early one the slack itself.
+      set figure ""
+      if {$end ne ""} {
+        set slack [get_property $end slack]
+        set figure [expr {$side eq "min" ? ($kind eq "hold" ? -$slack : $slack) : $period - $slack}]
+      }
+      set name "$port $kind[expr {$type eq "combinational" ? " from $related" : ""}]"
+      if {$figure eq ""} {
+        lappend unfigured $name
+        continue
+      }
+      set margin [expr {[string match *early $kind] ? $figure - $value : $value - $figure}]
+      lappend compared [list $kind $margin $name]
+      puts [format "arc %-10s %-34s view %8.1f sign-off %8.1f margin %+6.1f" $corner $name $value $figure $margin]
+      if {$margin < -$tolerance} {
+        lappend better [list $margin [format "%s %.1f ps" $name $margin]]
+      }
+    }
+  }
+  verdict ${corner}_signoff_figures [expr {[llength $unfigured] == 0 && [llength $compared] > 0}] \
+    "[llength $compared] arcs timed at sign-off's $process; without a path there: [lrange $unfigured 0 9]"
+  foreach kind {setup hold late early through_late through_early} {
+    set rows [lsort -real -index 1 [lmap row $compared {expr {[lindex $row 0] eq $kind ? $row : [continue]}}]]
+    if {[llength $rows] > 0} {
+      puts [format "INFO %s_%s_margin: %d arcs, margin against sign-off %+.1f ps (%s) to %+.1f ps (%s)" \
+        $corner $kind [llength $rows] {*}[lrange [lindex $rows 0] 1 2] {*}[lrange [lindex $rows end] 1 2]]
+    }
+  }
+  set better [lmap row [lsort -real -index 0 $better] {lindex $row 1}]
+  verdict ${corner}_against_signoff [expr {[llength $better] == 0 && [llength $compared] > 0}] \
+    "[llength $compared] arcs against sign-off's timing, tolerance $tolerance ps;\
+    [llength $better] better for the chip: [lrange $better 0 9]"
 }
 
-if {[llength $lib_files] == 0} {
-  verdict views_given 0 "no timing view named"
-}
 if {$failures > 0} {
   puts "FAIL check_liberty: $failures checks failed"
   exit 1
