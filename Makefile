@@ -472,7 +472,7 @@ prove:
 # make check is the test command. Each step runs in its own make, so that one failure
 # does not hide the others, and the last line counts the steps that passed and failed.
 CI_DIR = build/$(DESIGN)/ci
-CI_STEPS = function synthesis layout flow floorplan early equivalence eco_function eco_layout eco_equivalence
+CI_STEPS = function synthesis layout flow floorplan early equivalence eco_function eco_layout eco_flow eco_equivalence
 
 .PHONY: check $(addprefix ci_,$(CI_STEPS))
 
@@ -511,10 +511,14 @@ ci_early: early
 ci_equivalence: equiv-layout
 
 # ECO 1: the testbench on the patched copy, the ECO stage through detailed routing on the
-# release database, and its netlist proved equal to the patched RTL
+# release database with the flow's own bars on its layout, and its netlist proved equal to
+# the patched RTL
 ci_eco_function: eco_source
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco.function
 
 ci_eco_layout: eco_change
+
+ci_eco_flow: eco_change
+	$(ECO_MAKE) $(ECO_LAYOUT)/reports/final_timing_summary.rpt check_flow
 
 ci_eco_equivalence: eco_equiv
