@@ -9,8 +9,8 @@ the specification, section "Area and outline".
 
 .. image:: images/pwe_placed.png
 
-The picture is the placed layout of run release-1 without the supply straps. Coordinates are
-the lower left corner of an instance in die coordinates, in um.
+The picture is the placed layout of release 1.0, which ECO 1 keeps, without the supply
+straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
 
 Regions
 -------
@@ -36,7 +36,9 @@ section "Regions".
   of the centre line, under the packet bus pins.
 * South band: the 24 um strip above the core's south edge, over the full width.
 
-The AHB-Lite slave and the crossing are placed near their pins on the west edge.
+The AHB-Lite slave and the crossing are placed near their pins on the west edge. ECO 1
+placed its 17 cells in the south band between x = 59 and 147 um, beside the control port's
+core side, where fill made way.
 
 ==========================  ===================================  ===========
 memories (y = 28.176)       x                                    orientation
@@ -66,7 +68,7 @@ memory's read data to its pair register, and the pair, row and builder data regi
 its route (``scripts/bank_read_slack.tcl``). The locations and slacks below come from the
 run named in the table's title.
 
-.. table:: Bank placement and read slack, run release-1 (commit a150367)
+.. table:: Bank placement and read slack, ECO layout of run release-1.1 (commit dd3d326)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)

@@ -7,9 +7,9 @@ outline was fixed at RTL freeze and has not changed since. The cell bus and pack
 are on the south edge, and the AHB-Lite port, the clocks, the resets and the scan ports on
 the west edge. The north and east edges have no pins.
 
-Every figure below names the run it comes from. Run release-1 (commit a150367) is the
-release run: ``make signoff`` and ``make handoff`` from a clean clone, whose layout the
-hand-off views hold.
+These notes are for release 1.1, the ECO 1 layout of revision 0x50570101. Every figure below
+comes from run release-1.1 (commit dd3d326), the release run: ``make signoff`` and ``make
+handoff check_handoff`` from a clean clone. The hand-off views hold its ECO layout.
 
 Clocks
 ------
@@ -27,7 +27,7 @@ the chip's clock at the pins must be balanced against that insertion delay, whic
 views give for each clock.
 
 The table gives the insertion delay from the clock pin to the register clock pins, in ps,
-from the clock reports of run release-1 (``scripts/clock_report.tcl``, functional mode; the
+from the clock reports of run release-1.1 (``scripts/clock_report.tcl``, functional mode; the
 shift mode gives the same figures). The spread is the latest register less the earliest. The
 corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
@@ -145,7 +145,7 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off drop analysis (run release-1) takes the instance power of the sign-off power
+The sign-off drop analysis (run release-1.1) takes the instance power of the sign-off power
 analysis at TT with the workload's activity, 269.2 mW in all. In it each ``256x256`` and
 ``2048x39`` memory draws 3.0 mW and each ``256x128`` and ``256x64`` memory 1.5 mW on top of
 its Liberty power.
@@ -207,7 +207,7 @@ both domains. It drives the test enable of every clock gate and holds every SRAM
 clocks shift at 10 ns. In the functional mode ``scan_en`` must be held low.
 
 Each chain ends on a flop that is known after reset, so every ``scan_out`` is known in the
-functional mode from the end of reset on. The chains below are those of run release-1,
+functional mode from the end of reset on. The chains below are those of run release-1.1,
 traced through the final netlist, where all 18 shift in simulation. A chain with an odd
 number of inversions gives at ``scan_out`` the complement of the bits shifted in.
 
@@ -291,10 +291,8 @@ file of the sign-off run that is missing or does not read, or an arc without a p
 fails the check as well.
 
 The table gives the margin of each kind of arc against sign-off in ps, positive where the
-view is the more pessimistic. The figures come from ``make check_handoff`` on the ECO
-layout against sign-off run signoff-eco1-1, and the release 1.0 database gave the same
-ranges against a sign-off timing run of its own. The arcs from ``hresetn`` to ``core_clk``
-are not compared.
+view is the more pessimistic. The figures come from ``make check_handoff`` in run
+release-1.1. The arcs from ``hresetn`` to ``core_clk`` are not compared.
 
 ========================  =====  ==============  ==============  ==============
 arcs                      count  SS              TT              FF

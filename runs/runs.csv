@@ -32,3 +32,6 @@ ci-4,ca0aa7b,ECO,8.4,0.0,10.2,3,0,22796,145334,"bash .ci/run from a clean clone 
 eco1-method,f975679,ECO,-354.5,,,,,,,"Trials of the netlist change on the release database: the whole reference netlist undid scan and the tree; a copy of the changed cones added 61 cells and missed setup by 354 ps; a target netlist through the netlist update added 12 and removed 1, setup +8.4 ps after one resize."
 eco1-1,253a3c6,ECO,8.4,0.0,10.2,,0,22797,145350,"ECO stage on the release database: 3 changed register inputs, 17 cells added, 1 removed, 8 new cells resized, 243 fill cells moved aside, 52 nets rerouted, 75 s; setup -150.4 ps after the change, +8.4 ps after the repair."
 signoff-eco1-1,253a3c6,sign-off,13.1,0.0,9.9,,0,22797,145350,"signoff run signoff/pwe_eco.toml --record: SIGNOFF PASS, 29 checks, 49 min; frozen: 17 added, 1 removed, 0 moved, 53 nets rerouted. Every own check passes on the ECO layout."
+ci-5,dd3d326,ECO,8.4,0.0,10.2,,0,22797,145350,"bash .ci/run from a clean clone with an empty home folder on the release 1.1 commit: 10 of 10 steps in 16 minutes, the ECO's bench (45 s), ECO stage (82 s, 17 cells added, 1 removed) and equivalence proof (37 s) among them."
+ci-6,4fd1446,ECO,8.4,0.0,10.2,,0,22797,145350,"bash .ci/run from a clean clone with an empty home folder after the eco_flow step: 11 of 11 steps in 16 minutes; the flow check on the ECO layout passes (setup +8.4 ps, hold +10.2 ps at FF)."
+release-1.1,dd3d326,sign-off,13.1,0.0,9.9,,0,22797,145350,"Release run of 1.1: make signoff from a clean clone rebuilt release 1.0 (SIGNOFF PASS, record compared) and ECO 1 (SIGNOFF PASS, 30 checks, record compared; 17 cells added, 1 removed, 53 nets rerouted), every own check passes on both layouts, 106 min; make handoff check_handoff on the ECO layout passes, 23 min."

@@ -27,9 +27,10 @@ there is no `signoff/pending`.
 
 ## Targets and results
 
-The figures are those of the ECO layout, from the sign-off run signoff-eco1-1 and the own
-checks on commit 253a3c6 (record in `runs/eco1-1.rst`), and the hand-off check of
-commit 075cd75. Release 1.0's figures are in `runs/release-1.0.rst`.
+Every figure is that of the ECO layout in run `release-1.1`, which ran `make signoff` and
+`make handoff check_handoff` once from a clean clone of the release commit dd3d326, with
+`build/` on a new empty folder (record in `runs/release-1.1.rst`). The same run rebuilt
+release 1.0 and repeated the figures of run `release-1.0`.
 
 | target | specification | measured |
 |---|---|---|
@@ -73,8 +74,9 @@ Closed:
 - Floorplan, grid fed from the plan's bumps, scan (16 core and 2 fabric chains, stitched by
   location, each ending on a flop known after reset), clock trees, routing with no router
   violation, the release's ECO stage, the functional ECO stage, GDS and hand-off views.
-- CI: `make check` runs the release's steps and the ECO's bench, ECO stage and equivalence
-  proof (see `runs/`).
+- CI: `make check` passes from a clean clone with an empty home folder, 11 of 11 steps in
+  16 minutes (run ci-6, commit 4fd1446), among them the patched copy's bench, the ECO stage
+  through detailed routing, the flow's bars on the ECO layout and its equivalence proof.
 
 Known weaknesses:
 
@@ -100,7 +102,9 @@ Known weaknesses:
   8 ps past zero on it, a margin measured on two layouts.
 - The Liberty views' delay arcs are scaled by the constraints' derates after the router
   writes them, because its model leaves the derates out of delays. Their clock tree path
-  arcs keep the nominal insertion delay. Release 1.0's views lack the scaling.
+  arcs keep the nominal insertion delay. Release 1.0's views lack the scaling. With it, the
+  least margin of the views against the port budgets is 7.1 ps of output hold at FF
+  (`pkt_data[160]`).
 - The kit's clock gate Liberty leaves gated registers unclocked in scan shift under
   OpenSTA; the hand-off check and sign-off read a run-time copy without that condition.
 - The drop was judged at the typical corner from the workload's activity, as the sign-off
