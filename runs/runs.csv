@@ -35,3 +35,4 @@ signoff-eco1-1,253a3c6,sign-off,13.1,0.0,9.9,,0,22797,145350,"signoff run signof
 ci-5,dd3d326,ECO,8.4,0.0,10.2,,0,22797,145350,"bash .ci/run from a clean clone with an empty home folder on the release 1.1 commit: 10 of 10 steps in 16 minutes, the ECO's bench (45 s), ECO stage (82 s, 17 cells added, 1 removed) and equivalence proof (37 s) among them."
 ci-6,4fd1446,ECO,8.4,0.0,10.2,,0,22797,145350,"bash .ci/run from a clean clone with an empty home folder after the eco_flow step: 11 of 11 steps in 16 minutes; the flow check on the ECO layout passes (setup +8.4 ps, hold +10.2 ps at FF)."
 release-1.1,dd3d326,sign-off,13.1,0.0,9.9,,0,22797,145350,"Release run of 1.1: make signoff from a clean clone rebuilt release 1.0 (SIGNOFF PASS, record compared) and ECO 1 (SIGNOFF PASS, 30 checks, record compared; 17 cells added, 1 removed, 53 nets rerouted), every own check passes on both layouts, 106 min; make handoff check_handoff on the ECO layout passes, 23 min."
+mutants-eco1-1,9ab9292,mutants,,,,,,,,"signoff run signoff/pwe_eco.toml --only mutants --seed 1 on the patched copy: 25 of 30 caught (3 proved equivalent), one short of the bar as on release 1.0, and 19 of 20 in control logic; survivors in pwe_intake, pwe_engine, a counter clock gate enable and pwe_wxbar, none in the changed pwe_csr logic."

@@ -85,8 +85,9 @@ Known weaknesses:
 - Draws of the mutant check with seeds 0 to 4 on release 1.0 leave 18 survivors. Three are
   now caught, thirteen are argued in `tb/README.rst` with an assertion each, and five change
   only timing or the order of packets of different engines, which the testbench does not
-  judge. The draw of seed 1 catches 25 of 30, one short of the bar; the sign-off draw passes.
-  Other seeds were not drawn on the patched copy.
+  judge. The draw of seed 1 catches 25 of 30, one short of the bar, on release 1.0 and on
+  the patched copy alike (run mutants-eco1-1), with no survivor in the changed logic; the
+  sign-off draw passes. Seeds 2 to 4 were not drawn on the patched copy.
 - The assertions that some arguments rest on are bound into the RTL in the project's own
   simulator runs (`tb/pwe_probes.sv`), not in the sign-off bench, which stays at the ports.
 - The testbench cannot see whether a refused commit takes an engine operation, a refused
