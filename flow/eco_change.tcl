@@ -9,10 +9,6 @@ set reference $::env(ECO_REFERENCE)
 set points_file $::env(ECO_POINTS)
 set target $::env(ECO_TARGET)
 set netlist_hook [expr {[info exists ::env(ECO_NETLIST_HOOK)] ? $::env(ECO_NETLIST_HOOK) : ""}]
-set eco_prefix eco1
-set eco_count 0
-set eco_leaf_masters {DFF* SDF* ICG* DHL* DLL* fakeram*}  ;# found by name, never copied or removed
-set eco_buffer_pattern BUF*
 
 set corners {slow fast}
 read_db $start_dir/final.odb
@@ -366,19 +362,9 @@ foreach entry $::removed {
 close $report
 
 # FINAL FILES
-set physical_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach pattern $physical_cells {
-      if {[string match $pattern [$master getName]]} {
-        lappend physical_masters [$master getName]
-      }
-    }
-  }
-}
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
-write_verilog -remove_cells $physical_masters $layout_dir/final.v
+write_verilog -remove_cells [physical_masters] $layout_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $layout_dir/final.spef
 read_corner_parasitics $corners $layout_dir/final.spef

@@ -1,4 +1,24 @@
-# Procedures of the functional ECO, sourced by flow/eco_change.tcl.
+# Settings and procedures of the functional ECO, sourced by flow/eco_target.tcl and
+# flow/eco_change.tcl, which must copy cones alike.
+set eco_prefix eco1
+set eco_count 0
+set eco_leaf_masters {DFF* SDF* ICG* DHL* DLL* fakeram*}  ;# found by name, never copied or removed
+set eco_buffer_pattern BUF*
+
+# Masters of taps, fill and decaps, which the written netlists leave out
+proc physical_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $::physical_cells {
+        if {[string match $pattern [$master getName]]} {
+          lappend masters [$master getName]
+        }
+      }
+    }
+  }
+  return $masters
+}
 
 # REFERENCE NETLIST
 # A flat gate-level netlist, one pin a line, as synthesis writes it. Returns a dict of

@@ -5,24 +5,10 @@ source flow/eco_graft.tcl
 # of the changed registers copied in and the old ones swept. The ECO stage brings the
 # routed database to it.
 set start_dir $::env(ECO_START_DIR)
-set eco_prefix eco1
-set eco_count 0
-set eco_leaf_masters {DFF* SDF* ICG* DHL* DLL* fakeram*}
-set eco_buffer_pattern BUF*
 
 read_db $start_dir/final.odb
 read_slow_libraries
 graft_cones $::env(ECO_REFERENCE) [read_points $::env(ECO_POINTS)]
 puts "Target: [llength $::added] cells copied, [llength $::reused] reused, [llength $::removed] removed"
 
-set physical_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    foreach pattern $physical_cells {
-      if {[string match $pattern [$master getName]]} {
-        lappend physical_masters [$master getName]
-      }
-    }
-  }
-}
-write_verilog -remove_cells $physical_masters $layout_dir/target.v
+write_verilog -remove_cells [physical_masters] $layout_dir/target.v
