@@ -75,7 +75,7 @@ Closed:
   location, each ending on a flop known after reset), clock trees, routing with no router
   violation, the release's ECO stage, the functional ECO stage, GDS and hand-off views.
 - CI: `make check` passes from a clean clone with an empty home folder, 11 of 11 steps in
-  16 minutes (run ci-6, commit 4fd1446), among them the patched copy's bench, the ECO stage
+  14 minutes (run ci-7, commit c251066), among them the patched copy's bench, the ECO stage
   through detailed routing, the flow's bars on the ECO layout and its equivalence proof.
 
 Known weaknesses:
