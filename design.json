@@ -56,7 +56,8 @@
       "+test=reconfig",
       "+test=first_packets",
       "+test=thresholds_timers",
-      "+test=misframe"
+      "+test=misframe",
+      "+test=commit_ranges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -131,8 +131,9 @@ package pwe_tb_pkg;
       return id;
     endfunction
 
+    // A commit out of range for its mode is refused and changes nothing
     function void configure(int vc, static_cfg_t cfg);
-      void'(commit(vc, cfg, RESP_OKAY));
+      void'(commit(vc, cfg, model.commit_refused(cfg) ? RESP_ERROR : RESP_OKAY));
     endfunction
 
     function void set_tick(int value);
