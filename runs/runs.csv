@@ -37,3 +37,4 @@ ci-6,4fd1446,ECO,8.4,0.0,10.2,,0,22797,145350,"bash .ci/run from a clean clone w
 release-1.1,dd3d326,sign-off,13.1,0.0,9.9,,0,22797,145350,"Release run of 1.1: make signoff from a clean clone rebuilt release 1.0 (SIGNOFF PASS, record compared) and ECO 1 (SIGNOFF PASS, 30 checks, record compared; 17 cells added, 1 removed, 53 nets rerouted), every own check passes on both layouts, 106 min; make handoff check_handoff on the ECO layout passes, 23 min."
 mutants-eco1-1,9ab9292,mutants,,,,,,,,"signoff run signoff/pwe_eco.toml --only mutants --seed 1 on the patched copy: 25 of 30 caught (3 proved equivalent), one short of the bar as on release 1.0, and 19 of 20 in control logic; survivors in pwe_intake, pwe_engine, a counter clock gate enable and pwe_wxbar, none in the changed pwe_csr logic."
 ci-7,c251066,ECO,8.4,0.0,10.2,,0,22797,145350,"bash .ci/run from a clean clone with an empty home folder after the ECO scripts share their settings: 11 of 11 steps in 14 minutes; the ECO stage gave the same 17 cells added and 1 removed, and make eco_final in the working build rebuilt the ECO layout byte for byte."
+cells-1,8f5d381,measurement,,,,,,22797,145350,"scripts/layout_cells.py and scripts/scan_links.tcl on the ECO layout of run release-1.1: 56,134 cells added (5,135 um2), 23,698 hold buffers of which 16,928 end on scan SI pins, 23,873 setup rebuffer cells all from placement; 11,858 of 18,042 chain links whose flops share neither leaf nor gate carry hold buffers, against 63 of 10,501 that share a leaf."
