@@ -287,7 +287,7 @@ CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_20
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 keep_log = > $(1).new 2>&1 || (tail -20 $(1).new; exit 1); mv $(1).new $(1)
 
-.PHONY: scan_shift x_after_reset signoff_figures signoff
+.PHONY: scan_shift x_after_reset layout_cells signoff_figures signoff
 
 $(OWN_RUN)/pwe_sim.v $(OWN_RUN)/scan_chains.txt $(OWN_RUN)/scan_shift.args &: $(OWN_DEF) scripts/scan_shift_trace.tcl scripts/scan_trace.tcl flow/settings.tcl
 	mkdir -p $(OWN_RUN)
@@ -313,6 +313,19 @@ $(OWN_RUN)/x_after_reset_netlist.log: $(OWN_RUN)/pwe_sim.v tb/scan/pwe_reset_x_t
 x_after_reset: $(OWN_DIR)/x_after_reset_rtl.log $(OWN_RUN)/x_after_reset_netlist.log
 	tclsh scripts/x_after_reset.tcl rtl=$(word 1,$^) netlist=$(word 2,$^) $(OWN_PENDING) | tee $(OWN_RUN)/x_after_reset.log
 
+# The cells that the layout adds to the synthesized netlist, by cause and stage, with their
+# power from the last sign-off run. Hold buffers and the buffers and inverters added are
+# held to the plan's bars (section "Area and power").
+HOLD_BUFFER_BAR = 4000
+ADDED_BUFFER_BAR = 25000
+LAYOUT_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
+
+layout_cells: $(OWN_DEF) $(SYNTH_NETLIST)
+	mkdir -p $(OWN_RUN)
+	$(PYTHON) scripts/layout_cells.py $(OWN_DEF) $(SYNTH_NETLIST) --power $(LAYOUT_POWER) --report $(SIGNOFF_DIR)/report.json \
+	  --stages $(foreach stage,4_place 5_cts 6_route,$(LAYOUT_DIR)/$(stage).def) \
+	  --max-hold-buffers $(HOLD_BUFFER_BAR) --max-added-buffers $(ADDED_BUFFER_BAR) | tee $(OWN_RUN)/layout_cells.log
+
 # Reads the last whole sign-off run and the logs of the scripts above; a missing one fails.
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
 PLACED_DEF ?= $(LAYOUT_DIR)/4_place.def
@@ -324,40 +337,38 @@ signoff_figures:
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --pin-log $(LOGS)/check_floorplan.log --pending $(OWN_PENDING) \
 	  --bank-report $(REPORTS)/bank_read_slack.rpt --clock-reports $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REPORTS)/clock_$(mode)_$(corner).rpt)) \
 	  --own scan_shift=$(OWN_RUN)/scan_shift.log x_after_reset=$(OWN_RUN)/x_after_reset.log \
+	    layout_cells=$(OWN_RUN)/layout_cells.log \
 	  | tee $(OWN_RUN)/signoff_figures.log
 
 # SIGN-OFF
-# Every stage of release 1.0 and of ECO 1 is rebuilt from nothing. The sign-off command
-# runs on each configuration in turn, on a pinned number of cores, which its peak memory
-# allows beside nothing else. The own scripts run on each layout even when the command
-# fails, and each failure fails the target. After a change that moves the main figures,
-# SIGNOFF_FLAGS=--record writes them to runs/signoff.csv in place of comparing them.
+# Every stage is rebuilt from nothing. The sign-off command runs on a pinned number of
+# cores, which its peak memory allows beside nothing else. The own scripts run on the
+# layout even when the command fails, and each failure fails the target. After a change
+# that moves the main figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv in
+# place of comparing them.
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(OWN_DIR) $(ECO_DIR) $(ECO_OWN_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(OWN_DIR)
 	$(MAKE) final
-	$(MAKE) eco_final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k OWN_DEF=$(LAYOUT_DIR)/final.def check_floorplan clock_report bank_read_slack \
-	  scan_shift x_after_reset signoff_figures || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco_own || status=1; \
+	  scan_shift x_after_reset layout_cells signoff_figures || status=1; \
 	exit $$status
 
-# ECO 1
-# Revision 0x50570101 as a functional ECO on the routed database of release 1.0. The
-# patches in eco/ apply to a copy of the RTL, model and testbench, whose synthesis is the
-# reference netlist. A copied file keeps its date while its content is unchanged.
+# FUNCTIONAL ECO
+# A change to a frozen release runs as a functional ECO on its routed database. Patches in
+# eco/ apply to a copy of the RTL, model and testbench, whose synthesis is the reference
+# netlist. A copied file keeps its date while its content is unchanged. With no patch in
+# eco/ these rules are not used.
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_STAMPS = $(ECO_LAYOUT)/stamps
-ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_PATCHES = $(wildcard eco/*.patch)
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(wildcard rtl/*.sv))
 ECO_OWN_DIR = build/$(DESIGN)/eco_own
 ECO_SIGNOFF_DIR = build/signoff/$(DESIGN)_eco
@@ -406,14 +417,12 @@ eco_own:
 	  FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/4_place.def \
 	  check_floorplan clock_report bank_read_slack scan_shift x_after_reset signoff_figures
 
-# Release 1.1 is handed off from the ECO layout, and its constraints are checked against the
-# ECO's sign-off run.
+# The hand-off views come from the final layout, and its constraints are checked against
+# the last sign-off run.
 .PHONY: handoff check_handoff
-handoff: $(ECO_LAYOUT)/final.gds
-	$(ECO_MAKE) -o $(ECO_LAYOUT)/final.gds HANDOFF_DIR=$(ECO_HANDOFF_DIR) handoff_views
+handoff: handoff_views
 
-check_handoff: handoff
-	$(ECO_MAKE) -o $(ECO_LAYOUT)/final.gds HANDOFF_DIR=$(ECO_HANDOFF_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) check_views
+check_handoff: handoff check_views
 
 # The inner makes that run the release's own rules on the ECO layout skip these.
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
@@ -472,7 +481,7 @@ prove:
 # make check is the test command. Each step runs in its own make, so that one failure
 # does not hide the others, and the last line counts the steps that passed and failed.
 CI_DIR = build/$(DESIGN)/ci
-CI_STEPS = function synthesis layout flow floorplan early equivalence eco_function eco_layout eco_flow eco_equivalence
+CI_STEPS = function synthesis layout flow floorplan early equivalence
 
 .PHONY: check $(addprefix ci_,$(CI_STEPS))
 
@@ -509,16 +518,3 @@ ci_early: early
 
 # The last netlist of the flow against the RTL
 ci_equivalence: equiv-layout
-
-# ECO 1: the testbench on the patched copy, the ECO stage through detailed routing on the
-# release database with the flow's own bars on its layout, and its netlist proved equal to
-# the patched RTL
-ci_eco_function: eco_source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco.function
-
-ci_eco_layout: eco_change
-
-ci_eco_flow: eco_change
-	$(ECO_MAKE) $(ECO_LAYOUT)/reports/final_timing_summary.rpt check_flow
-
-ci_eco_equivalence: eco_equiv

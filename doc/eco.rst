@@ -1,14 +1,33 @@
-lleida-pwe ECO 1
-================
+lleida-pwe functional ECOs
+==========================
 
-ECO 1 takes the block from release 1.0 to revision 0x50570101 (``doc/interface.rst``,
+A change to a frozen release is made as a functional ECO on its routed database, so that
+only the changed logic and its wires move. The scripts stay in the flow as the block's
+method for the next change:
+
+- ``flow/eco_target.tcl`` writes the target netlist,
+- ``flow/eco_change.tcl`` brings the routed database to it and repairs what it missed,
+- ``flow/eco_graft.tcl`` holds the procedures both share,
+- the Makefile's section "Functional ECO" applies the patches in ``eco/`` and runs them.
+
+They last ran in run release-1.1, for ECO 1 on the routed database of release 1.0. The
+next change will run them on the routed database of release 1.2, which ``make signoff``
+rebuilds from the 1.2 release commit in ``build/pwe/layout``. It needs its patches in
+``eco/`` and a sign-off configuration of its own with a ``[frozen]`` table whose start is
+release 1.2's final DEF; release 1.1's ``signoff/pwe_eco.toml`` (commit dd3d326) is the
+pattern. Releases 1.0 and 1.1 are rebuilt by ``make signoff`` in a checkout of their release
+commits, 0cf7abf and dd3d326.
+
+ECO 1
+-----
+
+ECO 1 took the block from release 1.0 to revision 0x50570101 (``doc/interface.rst``,
 "Revisions"). ``ID`` reads 0x50570101, and a commit whose ``cell_count`` (modes 1 and 2) or
-``sdu_max`` (mode 3) is out of range is answered ERROR and changes nothing. Release 1.0 is
-frozen, so the change is made as a functional ECO on its routed database, and release 1.1
-is that ECO layout.
+``sdu_max`` (mode 3) is out of range is answered ERROR and changes nothing. Release 1.1 was
+that ECO layout. From release 1.2 on, the change is part of the RTL, and ``eco/`` is empty.
 
 The change
-----------
+~~~~~~~~~~
 
 The range check sits in ``pwe_csr``'s decode cycle, beside the refusal of state word writes
 that 1.0 already has. A commit out of range sets ``refused`` and clears ``to_engine``, so in
@@ -34,10 +53,10 @@ before the decode cycle and held through the access, so the new logic is a one-c
 between registers of ``core_clk`` with no crossing. The held access data is already a
 qualified crossing of the release's sign-off configuration.
 
-How the ECO is built
---------------------
+How the ECO was built
+~~~~~~~~~~~~~~~~~~~~~
 
-``make`` rebuilds release 1.0 unchanged and builds the ECO beside it in ``build/pwe/eco``:
+``make`` rebuilt release 1.0 unchanged and built the ECO beside it in ``build/pwe/eco``:
 
 1. The patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch`` are applied to a
    copy of ``design.json``, ``rtl/``, ``model/`` and ``tb/``. Synthesis of that copy, with the
@@ -70,7 +89,7 @@ No placement, clock tree synthesis or full routing runs again. The ECO adds no r
 the clock tree keeps its sinks.
 
 Estimate
---------
+~~~~~~~~
 
 From the RTL change: the range check is a compare of a 5-bit and an 8-bit field selected by
 the 2-bit mode, about 10 gates, and it feeds two registers. ``xrdata[0]`` needs one gate
@@ -91,7 +110,7 @@ configuration, so a rerun that removes another gate fails that check until the l
 looked at again.
 
 Checks
-------
+~~~~~~
 
 - The testbench on the patched copy: every release run and ``+test=commit_ranges``.
 - Sign-off's equivalence check of the ECO layout's netlist against the reference netlist,

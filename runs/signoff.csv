@@ -13,17 +13,3 @@ pwe,setup_slack_ns,0.013394
 pwe,synth_cells,92898
 pwe,timed_endpoints,135978
 pwe,wire_length_um,2.39115e+06
-pwe_eco,bench_cycles_per_cell,4
-pwe_eco,cell_area_um2,22797.3
-pwe_eco,core_area_um2,162317
-pwe_eco,die_area_um2,165939
-pwe_eco,excepted_endpoints,354
-pwe_eco,exceptions,12
-pwe_eco,hold_slack_ns,0.009924
-pwe_eco,max_delays_ns,28.612
-pwe_eco,period_ns,0.678
-pwe_eco,power_mw,269.208
-pwe_eco,setup_slack_ns,0.013143
-pwe_eco,synth_cells,93568
-pwe_eco,timed_endpoints,135978
-pwe_eco,wire_length_um,2.39176e+06
