@@ -220,3 +220,99 @@ target and ECO netlists with the reference, and that no start cell moved, was re
 changed its clock, scan enable or scan input. The testbench cannot see whether a refused
 commit takes an engine operation, a refused commit meeting a reset, or the refusal's
 latency. It runs RTL only, so the netlist rests on the equivalence checks.
+
+Release 1.2: area and power
+---------------------------
+
+The plan's section "Area and power" was reviewed against the requirements and the run
+records, by working the estimate, the moved hold margin and the reordered chains through
+the layouts built so far. No layout had combined the plan's changes when it was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A2-1
+     - Setup at SS has no path to +10 ps shown. Run area-1 ended at +3.5 ps in the flow,
+       area-3 at -2.3 ps and area-4 lost 6.9 ps, so the changes added together give about
+       -9 ps in the flow, and the flow can read setup 7.1 ps better than sign-off.
+     - high
+     - The estimate gives setup as measured on the combined layouts, and a tree without
+       gate copies is no longer a next step. The combined layout is timed by sign-off
+       before the first full run.
+     - runs area-5 and later; ``signoff run --only slack`` on the chosen layout
+   * - A2-2
+     - The estimate takes more than the runs measured. Run area-1's net saving is 4,261
+       cells and 192 um2, not 7,700 and 350, and it added 1,665 hold buffers; the delay
+       cells' 600 um2 came mostly from scan-link buffers that the reorder removes anyway.
+       Recomputed, area comes to about 20,900 um2, hold buffers to about 7,700 and added
+       buffers and inverters to about 25,900, over both bars.
+     - high
+     - The estimate is recomputed from each run's net figures in the order the changes are
+       applied, and its power column is marked as resting on no workload run.
+     - ``make layout_cells`` on each combined layout; sign-off's power on the chosen one
+   * - A2-3
+     - The memory clock pins got 16 ps of hold uncertainty and the repair adds its 5 ps
+       margin on top, 13 ps in hand against 8 ps before, so those ends get more buffers.
+       The plan also put about 2,700 hold buffers at memory pins, where run cells-1 gives
+       1,960 directly and 2,744 through inverters.
+     - medium
+     - The memory clock pins get 11 ps, so that with the 5 ps margin 8 ps stays in hand
+       beyond the constraints' uncertainty. The figures are corrected.
+     - runs area-8 and area-12, hold buffers by end class
+   * - A2-4
+     - Nothing named closes the power gap of about 2.2 mW. The tree without gate copies
+       saves about 0.9 mW by the router's estimate and costs setup, and there is little
+       slack to recover.
+     - medium
+     - Power is given as a projected miss until sign-off's power analysis of the combined
+       layout reads it.
+     - ``signoff run --only power`` on the chosen layout
+   * - A2-5
+     - The worst bank read slack of run area-0 is 71.2 ps on the west lower row, on the
+       stage from the row register to the builder, which the budget table treats as
+       loose, and it has fallen from 99.3 ps (route-4) over the releases. The plan removes
+       the global placement's buffering of these nets.
+     - medium
+     - Every trial reports the bank read slack. The stage from the row register to the
+       builder is named as the tightest in the budget section.
+     - ``make bank_read_slack`` in every layout run; 78.8 ps on run area-5
+   * - A2-6
+     - The clock-path slew has 3.4 ps left (56.6 ps on grid-2), run area-3 read one clock
+       pin over the limit whose cause was not read, and the delay cells are freed before
+       the tree is built.
+     - medium
+     - The tree is built from its own buffer list, and no delay cell stands on a clock
+       net on the combined layouts. The clock report runs at every corner and mode in
+       every layout run and fails over the limit.
+     - ``make clock_report`` in every layout run; clock cells of run area-5 read from its
+       DEF
+   * - A2-7
+     - CI's floorplan check and make signoff read the chains of the placed design, which
+       the tree stage rewires, so the shipped chains were checked only by the scan shift
+       simulation and the check for unknowns after reset.
+     - medium
+     - The floorplan check runs on the placed and on the final DEF in CI and in make
+       signoff.
+     - a copy of run area-5's final DEF with one SI pin cut fails the chain check
+   * - A2-8
+     - The plan credited the delay cells to run area-2 and the reorder to area-3, and the
+       runs table had no rows for area-0 to area-4 or cts-5 to cts-8.
+     - low
+     - Run names corrected and rows added.
+     - reading the records
+
+Checked and found sound: hold on the scan links after the reorder (135 SI pins keep hold
+buffers in run area-4, 4 links over 20 ps of skew), the 5 ps margin at register ends (the
+flow and sign-off differ by at most 0.7 ps there on the 1.1 layout, 1.8 ps on port paths),
+lockup latches not used (they would work in both modes and at both clocks, with half a
+period of hold, but about a hundred links at one small buffer each cost less), chain
+lengths within one of each other, chain ends known after reset and never a synchronizer's
+first stage or a port driver, the scan ports' budgets with chain heads and tails far from
+the west edge, the static drop with fewer cells on the same grid, the SLVT share and the
+arithmetic of the budget and throughput tables.

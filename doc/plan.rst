@@ -494,8 +494,10 @@ the core, 2 ns into ``hclk``), because the receiver takes them two edges after t
 at the earliest.
 
 The SRAM clock pins join the register clock tree, so a macro and the registers around it
-see the same insertion delay and the budgets below hold without a separate macro tree.
-Every macro input needs 50 ps of hold at every corner.
+see the same insertion delay and the budgets below hold without a separate macro tree. The
+16 context memories are the exception: each is clocked about one buffer ahead of its
+registers (section "Area and power"). Every macro input needs 50 ps of hold at every
+corner.
 
 Every register group with a load enable is clock gated through ``pwe_clock_gate`` (the kit
 ICG with its ``SE`` pin as test enable).
@@ -503,9 +505,12 @@ ICG with its ``SE`` pin as test enable).
 Scan
 ----
 
-Scan is full, with 18 chains stitched by location within one clock domain after the first
-global placement: chains 0 to 15 on ``core_clk`` and chains 16 and 17 on ``hclk``. The RTL
-drives ``scan_out`` low until then. ``scan_en`` drives the test enable of every clock gate and
+Scan is full, with 18 chains within one clock domain: chains 0 to 15 on ``core_clk`` and
+chains 16 and 17 on ``hclk``. The chains are first stitched by location after the first
+global placement, and ordered again along the clock tree once it is built (section "Area
+and power"), so that neighbours in a chain hang from one leaf. Every chain ends on a flop
+that is known after reset, never on a synchronizer's first stage or a flop that drives a
+port. The RTL drives ``scan_out`` low until the chains are stitched. ``scan_en`` drives the test enable of every clock gate and
 holds every SRAM's ``ce`` low (``ce_in = ce & ~test_en`` in the wrappers), so the macros stay
 idle during shift. Both clocks shift at 10 ns.
 
@@ -669,7 +674,8 @@ wire otherwise reaches about 87 ps there (run route-3). The tree builder aims at
 skew, under the 30 ps by which a port register may stray from the mean arrival that the port
 budgets count from.
 
-The memories' clock pins are ordinary sinks of the register tree (section "Clocks"). Wide
+The memories' clock pins are ordinary sinks of the register tree, and each context memory
+has a clock buffer of its own fed from two levels above its leaf (section "Clocks"). Wide
 clock gates are copied, so that each copy drives a smaller subtree, but a gate still stands
 about 200 ps ahead of its registers at the slow corner (run grid-2), which every enable path
 pays for. The insertion delay of each clock by corner is given in the integration notes,
@@ -765,6 +771,133 @@ The tightest stages are the wire-limited bank command (558 ps for 350 um, 1.6 ps
 the SRAM capture stages (393 ps). Routed slack for each bank's read path is measured after
 routing at SS with no multicycle or false path on those paths, and is given for each bank in
 the floorplan note, section "Bank placement".
+
+Area and power
+--------------
+
+Release 1.1's layout holds 145,350 standard cells (22,797 um2) against 93,604 synthesized,
+and its cells draw 40.2 mW of the 269.2 mW at TT on the workload (run cells-1). The
+function of 1.2 is 1.1's, so every saving must come from what the layout adds. The tables
+below give each cause as measured on 1.1, the fix at that cause, and our estimate for the
+first 1.2 layout. The trial runs area-0 to area-4 each changed one or two things in the 1.1 flow,
+with the 1.2 netlist, run area-0 being that flow unchanged.
+
+================================  =======  ========  =====  ========================================
+cause on release 1.1              cells    um2       mW     seen in
+================================  =======  ========  =====  ========================================
+hold buffers on scan links         16,928   1,392     0.32  neighbours on different leaves and gates
+other hold buffers                  6,770     558     0.54  memory inputs, then register D pins
+setup rebuffering                  23,873   1,831     6.11  kept from timing-driven global placement
+electrical repair                   1,402     153     0.59  scan_en, reset and crossbar selects
+clock tree buffers                  2,717     559    13.82  30,061 flop clock pins
+clock gate copies                     874     255     1.01  copies nearer the registers
+================================  =======  ========  =====  ========================================
+
+Scan links
+~~~~~~~~~~
+
+The chains were stitched by location before the tree existed. Of the 30,043 links 18,042
+join flops that share neither a leaf nor a clock gate, with a mean uncommon tree depth of 5
+cells on each side. The tree is balanced, but the 5% derates act on that uncommon part, and
+at FF the link sees 13.8 ps of skew on average and up to 43.5 ps, against about 10 ps of hold
+that a link has with no skew at all (clock to QN 25 ps, SI hold 7.5 ps, uncertainty 8 ps).
+11,858 of these links carry hold buffers, against 63 of the 10,501 links inside one leaf.
+
+We order the chains again right after clock tree synthesis, before its repairs. A
+depth-first walk of each clock tree gives the domain's flops leaf by leaf, leaves by parent
+and gates' subtrees together, and the order is cut into the domain's chains at equal
+counts. Each chain still ends on a flop known after reset. Lockup latches do not pay here:
+the chains stay in one domain, only links between far subtrees keep skew, and those come to
+about a hundred after the reorder, each needing about one small buffer. Run area-4 took the
+hold buffers on scan links from 17,805 to 144, for 42 mm more scan wire.
+
+Other hold buffers
+~~~~~~~~~~~~~~~~~~
+
+On 1.1, 1,960 hold buffers end at memory pins and 2,744 at inverters that feed memory pins,
+about 4,700 in all, and 1,760 end at register D pins. A memory input needs 50 ps of hold,
+against about 25 ps of clock to output from a register at FF. Every stage repaired hold with
+10 ps in hand on the flow's own wires, because the router's extraction reads the memories'
+write data pins up to 7.2 ps better than sign-off (run correlation-1). Three changes act
+here:
+
+- Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the flow barred with
+  the other fractional drives. Run area-3 kept the count and took the hold cells' area from
+  2,157 to 1,559 um2.
+- The margin stays where the extraction is known to be optimistic. The flow repairs every
+  end to 5 ps of hold, and gives the memory clock pins 11 ps of hold uncertainty against the
+  constraints' 8 ps, so that 8 ps stays in hand there. Sign-off's target is zero.
+- The context memories are clocked early. On the combined layout of run area-5, 1,768 of
+  the memories' hold cells stood on the data pins of the 16 context memories, which each
+  engine writes from registers a few um away, while those pins had 123 ps or more of setup
+  at SS. After clock tree synthesis each context memory gets a clock buffer of its own
+  beside its clock pin, fed from the tree net two levels above its leaf, so that it leads
+  its registers by about one buffer (run area-12). The context write paths pay for it in
+  setup and the context read gains it. Feeding the pins from the upper net directly put up
+  to 24 tree pins over the clock-path slew limit (runs area-10 and area-11), and three
+  levels put three (run area-13).
+
+Setup rebuffering
+~~~~~~~~~~~~~~~~~
+
+All 23,873 rebuffer cells come from placement, 16,465 of them inverters in pairs. The
+timing-driven global placement buffers and sizes twice while the cells spread, and it kept
+those changes (1,793 um2 by its log), before legalization and with ideal clocks. Nets over
+100 um carry 64% of the cells, and ``scan_en`` alone took 2,254. Global placement now keeps
+none of its repairs, and repair_design and the setup repair after it buffer the placed
+netlist. Run area-1 took the rebuffering and electrical repair from 23,550 cells and
+1,775 um2 to 15,840 cells and 1,426 um2, and the SLVT share from 19.3% to 11.9%, but setup
+at the end of the flow fell from +25.7 to +3.5 ps.
+
+Clock tree and gates
+~~~~~~~~~~~~~~~~~~~~
+
+The core clock's tree is 12 to 15 cells deep with 417 to 437 ps of insertion at SS, and
+nearly all of its 13.8 mW is the leaf nets and the clock pins of 30,061 flops, which do not
+change. Trials of the tree builder on one placement (runs cts-5 to cts-8) found no
+better tree:
+
+=======================================  =======  =====  ===========  ===========  ===========
+tree                                     buffers  gates  latency ps   cells um2    setup ps
+=======================================  =======  =====  ===========  ===========  ===========
+release 1.1 settings, gate copies         2,604  1,026  417 to 437   834          -112
+no gate copies                            3,187    178  402 to 421   714          -269
+x4 to x12 buffers                         3,813    661  430 to 448   756          not timed
+sink clusters of 30 within 40 um          2,983  1,057  416 to 431   902          -269
+=======================================  =======  =====  ===========  ===========  ===========
+
+Setup is the worst slack before any repair. Without copies the gates stand 193 ps ahead of
+their registers, and the tree's own power estimate fell by 6%, but the enable paths lost
+over 150 ps. We keep the tree and its copies for the first 1.2 layout.
+
+Estimate
+~~~~~~~~
+
+The first estimate added up the trials' class figures, and the review (finding A2-2) showed
+that it counted savings twice. Taken from each trial's net figures, in the order the changes
+apply, it came to about 20,900 um2 of cells, 7,700 hold buffers and 25,900 buffers and
+inverters added by the layout, so the area goal and both bars were projected misses, and
+power (37.2 mW of cells against the 35.0 mW that the goal leaves) rested on no workload run.
+
+The combined layouts then measured as follows, with the flow's own setup and hold and, where
+run, sign-off's power on the workload:
+
+=========================  =========  =========  =========  =========  ===========
+figure                     1.1        area-5     area-12    goal       bar
+=========================  =========  =========  =========  =========  ===========
+standard cells             145,350    120,930    119,343
+cell area (um2)            22,797     20,681     20,576     20,000
+hold buffers               23,698     5,750      3,982                 4,000
+buffers and inverters      50,796     25,921     24,338                25,000
+added by the layout
+power at TT (mW)           269.2      267.3                 264
+setup at SS, flow (ps)     8.4        8.0        7.7
+hold at FF, flow (ps)      10.2       7.2        8.1
+=========================  =========  =========  =========  =========  ===========
+
+Run area-5 is every change above but the early context clocks, with 16 ps at the memory
+clock pins. The 1.1 counts of added buffers and inverters are taken against the netlist
+that 1.1 was built from.
 
 Throughput
 ----------
