@@ -41,9 +41,10 @@ bank_read_slack: $(REPORTS)/bank_read_slack.rpt
 floorplan_inputs = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pins.csv
 scan_inputs = $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl
 pdn_inputs = $(LAYOUT_DIR)/2_scan.odb flow/settings.tcl flow/pdn.tcl
-place_inputs = $(LAYOUT_DIR)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES)
+place_inputs = $(LAYOUT_DIR)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_rules.tcl flow/scan_stitch.tcl $(SDC_FILES)
 place_timing_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
-cts_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/cts.tcl $(SDC_FILES)
+cts_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/cts.tcl flow/scan_rules.tcl flow/scan_reorder.tcl \
+  $(SDC_FILES)
 cts_timing_inputs = $(LAYOUT_DIR)/5_cts.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
 route_inputs = $(LAYOUT_DIR)/5_cts.odb flow/settings.tcl flow/route.tcl $(SDC_FILES)
 route_timing_inputs = $(LAYOUT_DIR)/6_route.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
@@ -251,10 +252,18 @@ ir_estimate: $(LAYOUT_DIR)/final.odb
 	exit $$status
 
 # CHECKS
-FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/4_place.def
+# The placed design and the final one are both checked, since the chains are ordered again
+# after the clock tree.
+FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/final.def
 
 check_floorplan: $(FLOORPLAN_CHECK_DEF)
-	CHECK_DEF=$< $(ROUTER) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|ERROR)'
+	status=0; \
+	for def in $^; do \
+	  echo "$$def:"; \
+	  CHECK_DEF=$$def $(ROUTER) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$$(basename $$def .def).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR)' $(LOGS)/check_floorplan_$$(basename $$def .def).log || status=1; \
+	done; \
+	exit $$status
 
 # The finished layout against the flow's own bars: macros, supplies, routing, router
 # violations, constraints that match nothing or leave an endpoint unconstrained, and slack.
@@ -334,7 +343,7 @@ signoff_figures:
 	mkdir -p $(OWN_RUN)
 	$(PYTHON) scripts/signoff_figures.py --report $(SIGNOFF_DIR)/report.json \
 	  --floorplan-def $(FLOORPLAN_DEF) --placed-def $(PLACED_DEF) --final-def $(OWN_DEF) \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --pin-log $(LOGS)/check_floorplan.log --pending $(OWN_PENDING) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --pin-log $(LOGS)/check_floorplan_final.log --pending $(OWN_PENDING) \
 	  --bank-report $(REPORTS)/bank_read_slack.rpt --clock-reports $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REPORTS)/clock_$(mode)_$(corner).rpt)) \
 	  --own scan_shift=$(OWN_RUN)/scan_shift.log x_after_reset=$(OWN_RUN)/x_after_reset.log \
 	    layout_cells=$(OWN_RUN)/layout_cells.log \

@@ -12,7 +12,7 @@ source $platform/setRC.tcl
 read_corner_parasitics $corners $layout_dir/6_route.spef
 read_flow_constraints
 read_corner_parasitics $corners $layout_dir/6_route.spef
-set_dont_use $sizing_dont_use
+set_sizing_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

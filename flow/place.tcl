@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $sizing_dont_use
+set_sizing_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE

@@ -138,6 +138,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # From the tree on, scan flops and clock gates may be resized, but not to the DC clock
 # gates, whose enable setup (114 ps against 64 ps) cost an enable path from pkt_ready 30 ps.
 set sizing_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICGx*DC_*}
+# The kit's delay cells fall under the fractional drives that are barred. Hold repair may
+# use them: on one layout they took the hold cells from 2,157 to 1,559 um2 at about the
+# same count (run area-3).
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc set_sizing_cells {} {
+  set_dont_use $::sizing_dont_use
+  unset_dont_use [get_lib_cells $::hold_cells]
+}
 
 # TIMING
 set sdc_func $::env(SDC_FUNC)
@@ -147,8 +156,15 @@ set sdc_func $::env(SDC_FUNC)
 # paths then take about the shift clock's budget (7 ns after a 3 ns input delay) rather
 # than one core clock cycle, since scan_en only changes in scan shift.
 set scan_enable_cycles 10
+# The router's extraction reads hold at the memories' data pins up to 7.2 ps better than
+# sign-off (run correlation-1). Their clock pins get that much more hold uncertainty in the
+# flow than the constraints' 8 ps, so the repair keeps it in hand there alone.
+set macro_hold_uncertainty 11       ;# ps
+
 proc read_flow_constraints {} {
   read_sdc $::sdc_func
+  set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && name == clk"]
+  set_clock_uncertainty -hold $::macro_hold_uncertainty $macro_clocks
   set scan_enable [get_ports $::scan_enable]
   unset_case_analysis $scan_enable
   set_multicycle_path -setup $::scan_enable_cycles -from $scan_enable
@@ -164,9 +180,12 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 25               ;# ps, under the 30 ps that port registers may stray from the mean
+set context_master fakeram_256x128
+set context_clock_levels 2          ;# tree levels above the leaf that feed a context memory
+set context_clock_buffer BUFx12_ASAP7_75t_SL
 set setup_margin 10                 ;# ps
 set route_least_setup_slack -50     ;# ps on global routes, below which detailed routing is not started
-set hold_margin 10                  ;# ps, flat timing at the top reads hold a few ps worse
+set hold_margin 5                   ;# ps, flat timing at the top reads hold a few ps worse
 
 # ECO
 # The ECO stage repairs until the flow's own extraction shows these slacks. On the layout of
@@ -176,4 +195,4 @@ set hold_margin 10                  ;# ps, flat timing at the top reads hold a f
 # the memories' write data pins. The rest, up to 1.8 ps on port paths, is the reference
 # register of the port budgets, which a session with two corners picks differently.
 set eco_setup_margin 8              ;# ps
-set eco_hold_margin 8               ;# ps
+set eco_hold_margin 5               ;# ps

@@ -38,3 +38,22 @@ release-1.1,dd3d326,sign-off,13.1,0.0,9.9,,0,22797,145350,"Release run of 1.1: m
 mutants-eco1-1,9ab9292,mutants,,,,,,,,"signoff run signoff/pwe_eco.toml --only mutants --seed 1 on the patched copy: 25 of 30 caught (3 proved equivalent), one short of the bar as on release 1.0, and 19 of 20 in control logic; survivors in pwe_intake, pwe_engine, a counter clock gate enable and pwe_wxbar, none in the changed pwe_csr logic."
 ci-7,c251066,ECO,8.4,0.0,10.2,,0,22797,145350,"bash .ci/run from a clean clone with an empty home folder after the ECO scripts share their settings: 11 of 11 steps in 14 minutes; the ECO stage gave the same 17 cells added and 1 removed, and make eco_final in the working build rebuilt the ECO layout byte for byte."
 cells-1,8f5d381,measurement,,,,,,22797,145350,"scripts/layout_cells.py and scripts/scan_links.tcl on the ECO layout of run release-1.1: 56,134 cells added (5,135 um2), 23,698 hold buffers of which 16,928 end on scan SI pins, 23,873 setup rebuffer cells all from placement; 11,858 of 18,042 chain links whose flops share neither leaf nor gate carry hold buffers, against 63 of 10,501 that share a leaf."
+area-0,87dcb81,ECO,25.7,0.0,10.1,,0,22654,144995,"Release 1.1's flow on the 1.2 netlist, as the reference of the trials: 24,872 hold buffers (17,805 on scan SI pins) and 22,335 rebuffer cells, as on 1.1."
+area-1,87dcb81,ECO,3.5,0.0,10.3,,0,22462,140734,"Global placement keeps none of its repairs: rebuffering and electrical repair from 23,550 to 15,840 cells, SLVT 19.3% to 11.9%, setup at the end of the flow from +25.7 to +3.5 ps."
+area-2,87dcb81,ECO,22.6,0.0,10.1,,0,22527,141626,"Repairs that spend slack on area: 127 um2 less, SLVT 23.2%, the router's fixed-activity power estimate up from 407 to 421 mW. Not taken."
+area-3,87dcb81,ECO,-2.3,-4.3,10.5,,0,21866,140485,"Delay cells for hold repair on area-1: hold cells from 2,157 to 1,559 um2 at about the same count, no router violation; one clock pin over the slew limit at SS, not read."
+area-4,87dcb81,ECO,18.8,0.0,10.2,,0,,,"Scan chains ordered along the clock tree on area-0's placement: hold buffers 24,872 to 6,980, those on scan SI pins 17,805 to 144; 42 mm more scan wire."
+cts-5,87dcb81,clock tree,-112.0,-20790,,,,,,"Release 1.1's tree settings on area-0's placement before repair: 2,604 buffers, 848 gate copies, 417 to 437 ps at SS."
+cts-6,87dcb81,clock tree,-268.5,-18667,,,,,,"No gate copies: 3,187 buffers, 402 to 421 ps, the router's clock power estimate 6% lower, enable paths over 150 ps worse."
+cts-7,87dcb81,clock tree,,,,,,,,"Buffers x4 to x12: 3,813 buffers, 15 to 20 levels, 430 to 448 ps; timing not read."
+cts-8,87dcb81,clock tree,-269.4,-23672,,,,,,"Sink clusters of 30 within 40 um: 2,983 buffers, 416 to 431 ps."
+area-5,87dcb81,ECO,8.0,0.0,7.2,,0,20681,120930,"The plan's changes together, 16 ps at the memory clock pins: 5,750 hold buffers, 25,921 buffers and inverters added; sign-off's power 267.31 mW (--only power)."
+area-6,87dcb81,ECO,8.3,0.0,10.2,,0,20870,121625,"As area-5 with 1.1's hold margins: 5,839 hold buffers, 26,625 added."
+area-7,87dcb81,ECO,9.6,0.0,7.3,,0,21043,128020,"As area-5 with global placement's repairs kept: 32,769 buffers and inverters added."
+area-8,87dcb81,ECO,8.1,0.0,7.2,,0,20682,121673,"As area-5 with 11 ps at the memory clock pins and no hold repair at the tree stage: 6,108 hold buffers."
+area-9,87dcb81,global route,-57.6,-742.3,5.3,,,,,As area-5 with 11 ps at the memory clock pins: stopped below the -50 ps gate on global routes.
+area-10,87dcb81,ECO,,,,,0,,,"Context memories' clock pins moved one level up the tree: 24 tree pins over the clock-path slew limit at SS, 89.9 ps at worst."
+area-11,87dcb81,ECO,,,,,0,,,Context memories' clock pins moved two levels up: tree pins over the clock-path slew limit.
+area-12,87dcb81,ECO,7.7,0.0,8.1,,0,20576,119343,"Context memories clocked by a buffer of their own from two levels up: 3,982 hold buffers, 24,338 buffers and inverters added, core clock 364 to 401 ps at SS, bank read slack 72.3 ps."
+area-13,87dcb81,ECO,22.8,0.0,7.3,,0,20730,119188,"As area-12 from three levels up: 3,707 hold buffers, three tree pins over the slew limit."
+area-14,87dcb81,ECO,-10.8,-27.4,8.0,,0,20500,120587,"As area-12 with no gate copies: setup -10.8 ps, 5,529 hold buffers."

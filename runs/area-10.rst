@@ -1,0 +1,34 @@
+Area-10 to area-14: context memories clocked early
+==================================================
+
+The context memories are written from engine registers a few um away, so their data pins
+took most of the memories' hold cells (run area-5). These runs clock the 16 context
+memories ahead of their registers after clock tree synthesis, on area-5's flow with 11 ps
+at the memory clock pins.
+
+========  ==============================================  =======  ======  =====  ======  =====  =====
+run       context clock                                   cells    um2     hold   added   setup  hold
+                                                                                  bufinv  SS ps  FF ps
+========  ==============================================  =======  ======  =====  ======  =====  =====
+area-10   pin moved one level up the tree                 stopped: 24 tree pins over the slew limit
+area-11   pin moved two levels up                         stopped: tree pins over the slew limit
+area-12   own BUFx12 fed from two levels up               119,343  20,576  3,982  24,338  7.7    8.1
+area-13   own BUFx12 fed from three levels up             119,188  20,730  3,707  24,066  22.8   7.3
+area-14   as area-12, and no gate copies                  120,587  20,500  5,529  26,327  -10.8  8.0
+========  ==============================================  =======  ======  =====  ======  =====  =====
+
+Moved straight onto an upper net, a memory's clock pin loads a net that spans the leaves
+below it: area-10 read 77.6 ps at a context memory's clock pin and 89.9 ps at a leaf
+buffer's input at SS, against the 60 ps limit. A buffer of its own beside the pin keeps the
+upper net's load to one input. Fed from two levels up it passes the clock report at every
+corner and mode, and from three levels up three of these buffers' inputs read over the
+limit. The tree builder's own way, a latency on the pins with ``-latency_as_skew``, raised
+the whole core tree to 456 to 493 ps in a trial on one placement, and was not taken.
+
+On area-12 the core clock reaches its registers 364.2 to 400.5 ps late at SS (mean 380.2),
+and the memories 350.9 to 390.1 ps. The hold cells fall from 5,750 to 3,982 and the added
+buffers and inverters from 25,921 to 24,338, both under their bars, with little room on the
+hold bar. The worst bank read slack is 72.3 ps, on the west lower row. Without gate copies
+(area-14) the gates stand earlier and setup ends at -10.8 ps, so the copies stay.
+
+We take area-12's flow for release 1.2.
