@@ -194,5 +194,8 @@ set hold_margin 5                   ;# ps, flat timing at the top reads hold a f
 # within 20 ps at the fast corner). The router's extraction makes nearly all of it, worst at
 # the memories' write data pins. The rest, up to 1.8 ps on port paths, is the reference
 # register of the port budgets, which a session with two corners picks differently.
-set eco_setup_margin 8              ;# ps
+# Release 1.2 aims at 10 ps of setup at sign-off. Run area-12 read 7.7 ps in the flow and
+# 9.1 ps at sign-off, on pkt_ready into the packet bus clock gate, and 12 ps here cost no
+# area (run area-18).
+set eco_setup_margin 12             ;# ps
 set eco_hold_margin 5               ;# ps

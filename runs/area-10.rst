@@ -32,3 +32,18 @@ hold bar. The worst bank read slack is 72.3 ps, on the west lower row. Without g
 (area-14) the gates stand earlier and setup ends at -10.8 ps, so the copies stay.
 
 We take area-12's flow for release 1.2.
+
+Two more attempts on area-12's flow looked for the rest of the area goal. Placement that
+prices power (``set_opt_config -area_per_power 1``, which lines registers up for their
+clock) started setup repair at -760.8 ps and ended with 20,878 um2 and 5,787 hold cells (run
+area-15). Repairs that price one per cent of the period at 0.6% of area, half the default,
+ended with 20,839 um2, an SLVT share of 26.1% and 4,309 hold cells (run area-16). Neither is
+taken.
+
+Sign-off's power and slack checks on area-12 (``signoff run --only power,slack``) read
+267.3 mW, setup +9.1 ps at SS and hold +7.9 ps at FF. The worst setup path is ``pkt_ready``
+into the packet bus clock gate of the builder, which stands about 134 ps ahead of its
+registers, as on 1.1. The flow had read +7.7 ps, under the ECO stage's 8 ps aim. With the
+ECO stage aiming at 12 ps the flow reads +12.0 ps at the same area and cell count (run
+area-18), and 14 ps gave +14.2 ps. Leaf buffers of BUFx6f read 264.42 mW at sign-off, 2.9
+mW under area-12, but failed the clock report and both bars (run area-17).

@@ -54,6 +54,12 @@ area-8,87dcb81,ECO,8.1,0.0,7.2,,0,20682,121673,"As area-5 with 11 ps at the memo
 area-9,87dcb81,global route,-57.6,-742.3,5.3,,,,,As area-5 with 11 ps at the memory clock pins: stopped below the -50 ps gate on global routes.
 area-10,87dcb81,ECO,,,,,0,,,"Context memories' clock pins moved one level up the tree: 24 tree pins over the clock-path slew limit at SS, 89.9 ps at worst."
 area-11,87dcb81,ECO,,,,,0,,,Context memories' clock pins moved two levels up: tree pins over the clock-path slew limit.
-area-12,87dcb81,ECO,7.7,0.0,8.1,,0,20576,119343,"Context memories clocked by a buffer of their own from two levels up: 3,982 hold buffers, 24,338 buffers and inverters added, core clock 364 to 401 ps at SS, bank read slack 72.3 ps."
+area-12,e01a689,ECO,7.7,0.0,8.1,,0,20576,119343,"Context memories clocked by a buffer of their own from two levels up: 3,982 hold buffers, 24,338 buffers and inverters added, core clock 364 to 401 ps at SS, bank read slack 72.3 ps."
 area-13,87dcb81,ECO,22.8,0.0,7.3,,0,20730,119188,"As area-12 from three levels up: 3,707 hold buffers, three tree pins over the slew limit."
 area-14,87dcb81,ECO,-10.8,-27.4,8.0,,0,20500,120587,"As area-12 with no gate copies: setup -10.8 ps, 5,529 hold buffers."
+area-15,e01a689,ECO,7.6,0.0,7.2,,0,20878,122748,"As area-12 with placement pricing power (registers lined up for their clock): 5,787 hold buffers, 27,098 buffers and inverters added, 302 um2 more. Not taken."
+area-16,e01a689,ECO,12.8,0.0,7.1,,0,20839,119175,"As area-12 with repairs that price a period's per cent at 0.6% of area: 263 um2 more, SLVT 26.1%, 4,309 hold buffers. Not taken."
+area-17,e01a689,ECO,8.2,0.0,7.9,,0,20561,119906,"As area-12 with BUFx6f leaf buffers: 3,720 tree buffers and 410 gate copies at the tree stage, two leaf inputs at 66.1 ps over the slew limit, 4,501 hold buffers and 25,418 buffers and inverters added. Not taken."
+signoff-a12,e01a689,sign-off,9.1,0.0,7.9,,,20576,119343,"signoff run --only power,slack on area-12: 267.3 mW, setup +9.1 ps at SS on pkt_ready into the packet bus clock gate (flow +7.7 ps), hold +7.9 ps at FF."
+power-a17,e01a689,sign-off,,,,,,20561,119906,signoff run --only power on area-17 (BUFx6f leaf buffers): 264.42 mW.
+area-18,e01a689,ECO,12.0,0.0,8.1,,0,20576,119342,"As area-12 with the ECO stage aiming 12 ps of setup: +12.0 ps in the flow for one cell more resized, 3,981 hold buffers, 24,337 buffers and inverters added (14 ps gave +14.2 ps, same area)."
