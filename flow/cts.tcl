@@ -53,7 +53,7 @@ foreach inst $context_memories {
     set net [[$driver findITerm A] getNet]
   }
   set leaf [$clock_pin getNet]
-  set buffer [odb::dbInst_create $block $buffer_master context_clock_$index]
+  set buffer [odb::dbInst_create $block $buffer_master context_clock_buffer_$index]
   set lead [odb::dbNet_create $block context_clock_$index]
   $buffer setLocation [[$clock_pin getBBox] xMin] [[$clock_pin getBBox] yMin]
   $buffer setPlacementStatus PLACED
