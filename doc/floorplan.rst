@@ -9,7 +9,7 @@ the specification, section "Area and outline".
 
 .. image:: images/pwe_placed.png
 
-The picture is the placed layout of release 1.0, which ECO 1 keeps, without the supply
+The picture is the placed layout of release 1.2 (run signoff-4), without the supply
 straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
 
 Regions
@@ -36,9 +36,7 @@ section "Regions".
   of the centre line, under the packet bus pins.
 * South band: the 24 um strip above the core's south edge, over the full width.
 
-The AHB-Lite slave and the crossing are placed near their pins on the west edge. ECO 1
-placed its 17 cells in the south band between x = 59 and 147 um, beside the control port's
-core side, where fill made way.
+The AHB-Lite slave and the crossing are placed near their pins on the west edge.
 
 ==========================  ===================================  ===========
 memories (y = 28.176)       x                                    orientation
@@ -68,31 +66,32 @@ memory's read data to its pair register, and the pair, row and builder data regi
 its route (``scripts/bank_read_slack.tcl``). The locations and slacks below come from the
 run named in the table's title.
 
-.. table:: Bank placement and read slack, ECO layout of run release-1.1 (commit dd3d326)
+.. table:: Bank placement and read slack, run signoff-4 (commit f6b2025)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
-   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           85.9
-   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           85.9
-   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           85.9
-   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           85.9
-   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           79.2
-   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           79.2
-   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           79.2
-   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           79.2
-   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           134.9
-   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           134.9
-   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           108.3
-   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           108.3
-   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           110.3
-   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           110.3
-   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           110.3
-   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           95.5
+   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           72.5
+   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           72.5
+   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           72.5
+   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           72.5
+   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           105.1
+   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           105.1
+   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           105.1
+   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           105.1
+   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           90.9
+   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           90.9
+   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           90.9
+   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           90.9
+   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           147.7
+   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           144.9
+   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           130.7
+   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           121.9
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
 
-In that run every bank meets the read latency of five cycles, the tightest (banks 4 to 7)
-with 79.2 ps. The farthest banks are not the tightest, because the pair and row registers
+In that run every bank meets the read latency of five cycles, the tightest (banks 0 to 3)
+with 72.5 ps, on the stage from the row register to the builder's data register. The
+farthest banks are not the tightest, because the pair and row registers
 split each return.
 
 Pins
@@ -106,8 +105,9 @@ centre line, and the packet bus (``pkt_valid``, ``pkt_sop``, ``pkt_eop``, ``pkt_
 are 0.768 um apart and alternate between M5 and M7.
 
 The west edge carries the other 140 signal pins on M4 and M6. The scan ports of core chain
-``i`` stand at the height of band ``i`` of 16, counted from the south, where that chain's
-flops are. The pin placer sets the rest. The north and east edges have no pins.
+``i`` stand at the height of band ``i`` of 16, counted from the south. The chains are ordered
+along the clock tree once it is built, and each goes to the ports nearest the height of its
+ends, so a chain's first and last flops can lie a few hundred um from its ports. The pin placer sets the rest. The north and east edges have no pins.
 
 Wires, clock tree and grid
 --------------------------

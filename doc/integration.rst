@@ -7,9 +7,11 @@ outline was fixed at RTL freeze and has not changed since. The cell bus and pack
 are on the south edge, and the AHB-Lite port, the clocks, the resets and the scan ports on
 the west edge. The north and east edges have no pins.
 
-These notes are for release 1.1, the ECO 1 layout of revision 0x50570101. Every figure below
-comes from run release-1.1 (commit dd3d326), the release run: ``make signoff`` and ``make
-handoff check_handoff`` from a clean clone. The hand-off views hold its ECO layout.
+These notes are for release 1.2 of revision 0x50570101. It has the function, ports, pins,
+outline and constraints of release 1.1 and a new layout, made from the RTL that holds ECO 1's
+change. Every figure below comes from run signoff-4 (commit f6b2025): ``make signoff`` from an
+empty build folder and ``make handoff check_handoff`` on the same build. The hand-off views
+hold its layout.
 
 Clocks
 ------
@@ -27,24 +29,26 @@ the chip's clock at the pins must be balanced against that insertion delay, whic
 views give for each clock.
 
 The table gives the insertion delay from the clock pin to the register clock pins, in ps,
-from the clock reports of run release-1.1 (``scripts/clock_report.tcl``, functional mode; the
+from the clock reports of run signoff-4 (``scripts/clock_report.tcl``, functional mode; the
 shift mode gives the same figures). The spread is the latest register less the earliest. The
 corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ======  ============  =====================  ======  ==========================
 corner  clock         min / mean / max       spread  worst slew at a tree pin
 ======  ============  =====================  ======  ==========================
-SS      ``core_clk``  381.5 / 394.6 / 410.5  29.0    55.6
-SS      ``hclk``      130.1 / 131.1 / 132.1  2.0     40.4
-TT      ``core_clk``  302.0 / 311.9 / 325.0  23.0    48.0
-TT      ``hclk``      98.8 / 99.5 / 100.6    1.9     27.5
-FF      ``core_clk``  257.5 / 268.9 / 283.9  26.4    46.8
-FF      ``hclk``      82.6 / 83.7 / 85.0     2.4     23.6
+SS      ``core_clk``  364.2 / 380.2 / 400.5  36.3    53.0
+SS      ``hclk``      121.8 / 123.3 / 125.5  3.7     46.0
+TT      ``core_clk``  287.1 / 298.7 / 316.8  29.7    46.5
+TT      ``hclk``      95.7 / 97.2 / 98.9     3.2     42.6
+FF      ``core_clk``  242.8 / 256.0 / 273.1  30.3    45.9
+FF      ``hclk``      82.2 / 83.9 / 85.6     3.4     42.1
 ======  ============  =====================  ======  ==========================
 
-The memories' clock pins are sinks of the register tree and lie inside the registers' range
-(388.2 to 401.0 ps at SS). Clock gates stand about 200 ps earlier in the tree than their
-registers at SS. The block's timing covers this, and it asks nothing of the chip.
+The memories' clock pins are sinks of the register tree, at 350.9 to 390.1 ps at SS. Each of
+the 16 context memories takes its clock from a buffer of its own, fed from the tree two
+levels above its leaf, so it is clocked about one buffer earlier than the registers around
+it. Clock gates stand about 200 ps earlier in the tree than their registers at SS. The
+block's timing covers this, and it asks nothing of the chip.
 
 Resets
 ------
@@ -145,16 +149,16 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off drop analysis (run release-1.1) takes the instance power of the sign-off power
-analysis at TT with the workload's activity, 269.2 mW in all. In it each ``256x256`` and
+The sign-off drop analysis (run signoff-4) takes the instance power of the sign-off power
+analysis at TT with the workload's activity, 267.3 mW in all. In it each ``256x256`` and
 ``2048x39`` memory draws 3.0 mW and each ``256x128`` and ``256x64`` memory 1.5 mW on top of
 its Liberty power.
 
 ======  ===========  =================  ==================
 rail    static drop  worst drop (mV)    limit
 ======  ===========  =================  ==================
-VDD     1.43%        10.0               3% (21 mV)
-VSS     1.51%        10.5               3% (21 mV)
+VDD     1.44%        10.1               3% (21 mV)
+VSS     1.36%        9.5                3% (21 mV)
 ======  ===========  =================  ==================
 
 The chip's drop to the bumps adds to this, so the chip budget must leave the block its 3%.
@@ -202,26 +206,26 @@ VC in order, and retries a word 3 write that is answered ERROR.
 Scan
 ----
 
-Scan is full, with 18 chains stitched by location in the layout. ``scan_en`` is shared by
-both domains. It drives the test enable of every clock gate and holds every SRAM idle. Both
-clocks shift at 10 ns. In the functional mode ``scan_en`` must be held low.
+Scan is full, with 18 chains. The layout stitches them by location after global placement
+and orders them again along the clock tree once the trees are built, so that neighbours in a
+chain mostly hang from one leaf of the tree. ``scan_en`` is shared by both domains. It drives
+the test enable of every clock gate and holds every SRAM idle. Both clocks shift at 10 ns. In
+the functional mode ``scan_en`` must be held low.
 
 Each chain ends on a flop that is known after reset, so every ``scan_out`` is known in the
-functional mode from the end of reset on. The chains below are those of run release-1.1,
-traced through the final netlist, where all 18 shift in simulation. A chain with an odd
-number of inversions gives at ``scan_out`` the complement of the bits shifted in.
+functional mode from the end of reset on. The chains below are those of run signoff-4, after
+the reorder along the tree, traced through the final netlist, where all 18 shift in
+simulation. A chain with an odd number of inversions gives at ``scan_out`` the complement of
+the bits shifted in.
 
-=====================  ============  ==========  ==========
-chains                 clock         flops       inversions
-=====================  ============  ==========  ==========
-0, 7 and 10            ``core_clk``  1,873 each  odd
-3, 8, 13 and 14        ``core_clk``  1,871 each  odd
-1, 2, 4 to 6, 9, 11    ``core_clk``  1,872 each  even
-and 12
-15                     ``core_clk``  1,870       even
-16                     ``hclk``      57          odd
-17                     ``hclk``      55          odd
-=====================  ============  ==========  ==========
+===============================  ============  ==========  ==========
+chains                           clock         flops       inversions
+===============================  ============  ==========  ==========
+0, 2 to 5, 7 to 10 and 12 to 14  ``core_clk``  1,872 each  even
+6                                ``core_clk``  1,872       odd
+1, 11 and 15                     ``core_clk``  1,871 each  odd
+16 and 17                        ``hclk``      56 each     even
+===============================  ============  ==========  ==========
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
@@ -292,24 +296,25 @@ fails the check as well.
 
 The table gives the margin of each kind of arc against sign-off in ps, positive where the
 view is the more pessimistic. The figures come from ``make check_handoff`` in run
-release-1.1. The arcs from ``hresetn`` to ``core_clk`` are not compared.
+signoff-4. The arcs from ``hresetn`` to ``core_clk`` are not compared.
 
 ========================  =====  ==============  ==============  ==============
 arcs                      count  SS              TT              FF
 ========================  =====  ==============  ==============  ==============
-setup                     208    -0.1 to +0.2    -0.1 to +0.1    0.0 to +0.2
-hold                      207    -0.2 to +0.9    -0.1 to +0.6    -0.2 to +0.3
-clock to output, late     317    0.0 to +0.8     0.0 to +0.9     -0.1 to +0.4
-clock to output, early    317    0.0 to +0.7     0.0 to +0.5     0.0 to +0.4
-through, late             2      -0.1            -0.1 to 0.0     0.0 to +0.1
-through, early            2      +0.1            +0.1            +0.1
+setup                     208    -0.2 to +0.4    -0.1 to +0.3    -0.1 to +0.2
+hold                      207    -0.4 to +0.1    -0.2 to +0.1    -0.2 to +0.1
+clock to output, late     317    -0.1 to +0.7    -0.1 to +0.5    0.0 to +0.4
+clock to output, early    317    -0.1 to +0.7    -0.1 to +0.6    -0.1 to +0.4
+through, late             2      +0.1            +0.1            +0.1
+through, early            2      0.0 to +0.1     0.0 to +0.1     0.0 to +0.1
 ========================  =====  ==============  ==============  ==============
 
-At SS, for example, the late arc of ``pkt_data[7]`` is 617.8 ps against 617.1 ps at
-sign-off and its early arc 535.1 ps against 535.1 ps. The views of release 1.0 lack the
-scaling. Against the same run their clock-to-output arcs are up to 34 ps short late and 32 ps
-long early at SS (FF: 21 and 20 ps), and their through arcs up to 3 ps, so a chip that times
-release 1.0 from its views must derate these arcs by 5% itself.
+At SS, for example, the late arc of ``pkt_data[7]`` is 613.9 ps against 613.4 ps at
+sign-off and its early arc 521.5 ps against 522.0 ps. The views of releases 1.1 and 1.2 carry
+the scaling, and those of release 1.0 lack it. As measured when the scaling was added (commit
+075cd75), release 1.0's clock-to-output arcs are up to 34 ps short late and 32 ps long early
+at SS (FF: 21 and 20 ps), and its through arcs up to 3 ps, so a chip that times release 1.0
+from its views must derate these arcs by 5% itself.
 
 The views also keep arcs from ``hresetn`` to ``core_clk``, from its path into the core's
 reset synchronizer. The chip must treat them as a crossing.

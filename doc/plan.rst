@@ -857,14 +857,14 @@ nearly all of its 13.8 mW is the leaf nets and the clock pins of 30,061 flops, w
 change. Trials of the tree builder on one placement (runs cts-5 to cts-8) found no
 better tree:
 
-=======================================  =======  =====  ===========  ===========  ===========
-tree                                     buffers  gates  latency ps   cells um2    setup ps
-=======================================  =======  =====  ===========  ===========  ===========
-release 1.1 settings, gate copies         2,604  1,026  417 to 437   834          -112
-no gate copies                            3,187    178  402 to 421   714          -269
-x4 to x12 buffers                         3,813    661  430 to 448   756          not timed
-sink clusters of 30 within 40 um          2,983  1,057  416 to 431   902          -269
-=======================================  =======  =====  ===========  ===========  ===========
+=================================  =======  =====  ==========  =========  =========
+tree                               buffers  gates  latency ps  cells um2  setup ps
+=================================  =======  =====  ==========  =========  =========
+release 1.1 settings, gate copies  2,604    1,026  417 to 437  834        -112
+no gate copies                     3,187    178    402 to 421  714        -269
+x4 to x12 buffers                  3,813    661    430 to 448  756        not timed
+sink clusters of 30 within 40 um   2,983    1,057  416 to 431  902        -269
+=================================  =======  =====  ==========  =========  =========
 
 Setup is the worst slack before any repair. Without copies the gates stand 193 ps ahead of
 their registers, and the tree's own power estimate fell by 6%, but the enable paths lost
@@ -890,14 +890,19 @@ cell area (um2)            22,797     20,681     20,576     20,000
 hold buffers               23,698     5,750      3,982                 4,000
 buffers and inverters      50,796     25,921     24,338                25,000
 added by the layout
-power at TT (mW)           269.2      267.3                 264
+power at TT (mW)           269.2      267.3      267.3      264
 setup at SS, flow (ps)     8.4        8.0        7.7
 hold at FF, flow (ps)      10.2       7.2        8.1
 =========================  =========  =========  =========  =========  ===========
 
 Run area-5 is every change above but the early context clocks, with 16 ps at the memory
 clock pins. The 1.1 counts of added buffers and inverters are taken against the netlist
-that 1.1 was built from.
+that 1.1 was built from. Sign-off read area-12 at +9.1 ps of setup, so the ECO stage now aims
+at 12 ps, which cost no area (run area-18), and the release layout reads +14.5 ps at sign-off
+(run signoff-4). The goals on cell area and power stay open, with their causes, in
+``tb/pending``: the flops and the synthesized logic are 86% of the cell area, and the flops
+and the tree's leaves draw 25.8 of the cells' 38.2 mW. The trees that drew less broke the
+clock-path slew limit (runs area-17 and area-20).
 
 Throughput
 ----------

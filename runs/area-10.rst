@@ -6,16 +6,18 @@ took most of the memories' hold cells (run area-5). These runs clock the 16 cont
 memories ahead of their registers after clock tree synthesis, on area-5's flow with 11 ps
 at the memory clock pins.
 
-========  ==============================================  =======  ======  =====  ======  =====  =====
-run       context clock                                   cells    um2     hold   added   setup  hold
-                                                                                  bufinv  SS ps  FF ps
-========  ==============================================  =======  ======  =====  ======  =====  =====
-area-10   pin moved one level up the tree                 stopped: 24 tree pins over the slew limit
-area-11   pin moved two levels up                         stopped: tree pins over the slew limit
-area-12   own BUFx12 fed from two levels up               119,343  20,576  3,982  24,338  7.7    8.1
-area-13   own BUFx12 fed from three levels up             119,188  20,730  3,707  24,066  22.8   7.3
-area-14   as area-12, and no gate copies                  120,587  20,500  5,529  26,327  -10.8  8.0
-========  ==============================================  =======  ======  =====  ======  =====  =====
+=======  ===================================  =======  ======  =====  ======  =====  =====
+run      context clock                        cells    um2     hold   added   setup  hold
+                                                                      bufinv  SS ps  FF ps
+=======  ===================================  =======  ======  =====  ======  =====  =====
+area-10  pin moved one level up (a)           -        -       -      -       -      -
+area-11  pin moved two levels up (a)          -        -       -      -       -      -
+area-12  own BUFx12 fed from two levels up    119,343  20,576  3,982  24,338  7.7    8.1
+area-13  own BUFx12 fed from three levels up  119,188  20,730  3,707  24,066  22.8   7.3
+area-14  as area-12, and no gate copies       120,587  20,500  5,529  26,327  -10.8  8.0
+=======  ===================================  =======  ======  =====  ======  =====  =====
+
+(a) stopped at the clock report: tree pins over the clock-path slew limit
 
 Moved straight onto an upper net, a memory's clock pin loads a net that spans the leaves
 below it: area-10 read 77.6 ps at a context memory's clock pin and 89.9 ps at a leaf
@@ -47,3 +49,8 @@ registers, as on 1.1. The flow had read +7.7 ps, under the ECO stage's 8 ps aim.
 ECO stage aiming at 12 ps the flow reads +12.0 ps at the same area and cell count (run
 area-18), and 14 ps gave +14.2 ps. Leaf buffers of BUFx6f read 264.42 mW at sign-off, 2.9
 mW under area-12, but failed the clock report and both bars (run area-17).
+
+Two more trees looked for area-17's power without its faults, at three threads: BUFx8 leaf
+buffers gave 3,281 tree buffers and stopped below the gate on global routes at -68.1 ps
+(run area-19), and a buffer list of x6f to x12 made the tree 449 to 472 ps deep and left
+one tree pin over the slew limit (run area-20). The power goal stays open.

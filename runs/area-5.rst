@@ -8,16 +8,16 @@ no flop known after reset), a 5 ps hold margin with more hold uncertainty at the
 clock pins, and each of them against one change left out or moved. Figures are the flow's
 own at its end, and the counts come from ``scripts/layout_cells.py``.
 
-=====  ====================================  =======  ======  =====  ======  =====  =====
-run    change against area-5                 cells    um2     hold   added   setup  hold
-                                                                     bufinv  SS ps  FF ps
-=====  ====================================  =======  ======  =====  ======  =====  =====
-area-5 16 ps at the memory clock pins        120,930  20,681  5,750  25,921  8.0    7.2
-area-6 margins of 1.1 (10 and 8 ps)          121,625  20,870  5,839  26,625  8.3    10.2
-area-7 global placement keeps its repairs    128,020  21,043  6,077  32,769  9.6    7.3
-area-8 11 ps, no hold repair at the tree     121,673  20,682  6,108  26,695  8.1    7.2
-area-9 11 ps                                 stopped at global route, setup -57.6 ps
-=====  ====================================  =======  ======  =====  ======  =====  =====
+======  ====================================  =======  ======  =====  ======  =====  =====
+run     change against area-5                 cells    um2     hold   added   setup  hold
+                                                                      bufinv  SS ps  FF ps
+======  ====================================  =======  ======  =====  ======  =====  =====
+area-5  16 ps at the memory clock pins        120,930  20,681  5,750  25,921  8.0    7.2
+area-6  margins of 1.1 (10 and 8 ps)          121,625  20,870  5,839  26,625  8.3    10.2
+area-7  global placement keeps its repairs    128,020  21,043  6,077  32,769  9.6    7.3
+area-8  11 ps, no hold repair at the tree     121,673  20,682  6,108  26,695  8.1    7.2
+area-9  11 ps, stopped at global route        -        -       -      -       -57.6  5.3
+======  ====================================  =======  ======  =====  ======  =====  =====
 
 Sign-off's power analysis of area-5 on the workload (``signoff run --only power``) read
 267.31 mW, of which the cells draw 38.24 mW against 40.24 mW on 1.1: flops 12.85, clock

@@ -63,3 +63,7 @@ area-17,e01a689,ECO,8.2,0.0,7.9,,0,20561,119906,"As area-12 with BUFx6f leaf buf
 signoff-a12,e01a689,sign-off,9.1,0.0,7.9,,,20576,119343,"signoff run --only power,slack on area-12: 267.3 mW, setup +9.1 ps at SS on pkt_ready into the packet bus clock gate (flow +7.7 ps), hold +7.9 ps at FF."
 power-a17,e01a689,sign-off,,,,,,20561,119906,signoff run --only power on area-17 (BUFx6f leaf buffers): 264.42 mW.
 area-18,e01a689,ECO,12.0,0.0,8.1,,0,20576,119342,"As area-12 with the ECO stage aiming 12 ps of setup: +12.0 ps in the flow for one cell more resized, 3,981 hold buffers, 24,337 buffers and inverters added (14 ps gave +14.2 ps, same area)."
+area-19,865448c,global route,-68.1,,,,,,,"As area-18 with BUFx8 leaf buffers (3 threads): 3,281 tree buffers, 394 to 423 ps, stopped below the -50 ps gate on global routes."
+area-20,865448c,ECO,,,,,0,,,"As area-18 with tree buffers x6f to x12 (3 threads): 449 to 472 ps, one tree pin over the clock-path slew limit at SS."
+signoff-4,f6b2025,sign-off,14.5,0.0,7.9,,0,20576,119342,"make signoff SIGNOFF_FLAGS=--record from an empty build folder: SIGNOFF OPEN, 27 checks passed, goals on cell area (20,576 um2) and power (267.3 mW) open in tb/pending; every own check passes, 3,981 hold buffers and 24,337 buffers and inverters added; 56 minutes."
+ci-8,e8e60a7,ECO,12.0,0.0,8.1,,0,,,"bash .ci/run from a clean clone with an empty home folder on the last code commit of release 1.2: 7 of 7 steps in 12 minutes (function 174 s, layout 266 s, early check 218 s); the flow check reads setup +12.0 ps and hold +8.1 ps at FF, and the layout netlist is proved equal to the synthesized one."
