@@ -348,7 +348,7 @@ foreach link $links {
     across_clocks [expr {$common == 0}]]
 }
 
-# SUMMARY HELPERS
+# SUMMARY PROCEDURES
 proc stats {values} {
   if {[llength $values] == 0} {
     return "     -"
