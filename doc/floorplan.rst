@@ -9,7 +9,7 @@ the specification, section "Area and outline".
 
 .. image:: images/pwe_placed.png
 
-The picture is the placed layout of release 1.2 (run signoff-4), without the supply
+The picture is the placed layout of release 1.2 (run release-1.2), without the supply
 straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
 
 Regions
@@ -66,7 +66,7 @@ memory's read data to its pair register, and the pair, row and builder data regi
 its route (``scripts/bank_read_slack.tcl``). The locations and slacks below come from the
 run named in the table's title.
 
-.. table:: Bank placement and read slack, run signoff-4 (commit f6b2025)
+.. table:: Bank placement and read slack, run release-1.2 (commit a8b8a72)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)

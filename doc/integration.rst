@@ -9,9 +9,9 @@ the west edge. The north and east edges have no pins.
 
 These notes are for release 1.2 of revision 0x50570101. It has the function, ports, pins,
 outline and constraints of release 1.1 and a new layout, made from the RTL that holds ECO 1's
-change. Every figure below comes from run signoff-4 (commit f6b2025): ``make signoff`` from an
-empty build folder and ``make handoff check_handoff`` on the same build. The hand-off views
-hold its layout.
+change. Every figure below comes from run release-1.2 (commit a8b8a72), the release run: ``make
+signoff`` and ``make handoff check_handoff`` from a clean clone. The hand-off views hold its
+layout.
 
 Clocks
 ------
@@ -29,7 +29,7 @@ the chip's clock at the pins must be balanced against that insertion delay, whic
 views give for each clock.
 
 The table gives the insertion delay from the clock pin to the register clock pins, in ps,
-from the clock reports of run signoff-4 (``scripts/clock_report.tcl``, functional mode; the
+from the clock reports of run release-1.2 (``scripts/clock_report.tcl``, functional mode; the
 shift mode gives the same figures). The spread is the latest register less the earliest. The
 corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
@@ -149,7 +149,7 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off drop analysis (run signoff-4) takes the instance power of the sign-off power
+The sign-off drop analysis (run release-1.2) takes the instance power of the sign-off power
 analysis at TT with the workload's activity, 267.3 mW in all. In it each ``256x256`` and
 ``2048x39`` memory draws 3.0 mW and each ``256x128`` and ``256x64`` memory 1.5 mW on top of
 its Liberty power.
@@ -213,7 +213,7 @@ the test enable of every clock gate and holds every SRAM idle. Both clocks shift
 the functional mode ``scan_en`` must be held low.
 
 Each chain ends on a flop that is known after reset, so every ``scan_out`` is known in the
-functional mode from the end of reset on. The chains below are those of run signoff-4, after
+functional mode from the end of reset on. The chains below are those of run release-1.2, after
 the reorder along the tree, traced through the final netlist, where all 18 shift in
 simulation. A chain with an odd number of inversions gives at ``scan_out`` the complement of
 the bits shifted in.
@@ -296,7 +296,7 @@ fails the check as well.
 
 The table gives the margin of each kind of arc against sign-off in ps, positive where the
 view is the more pessimistic. The figures come from ``make check_handoff`` in run
-signoff-4. The arcs from ``hresetn`` to ``core_clk`` are not compared.
+release-1.2. The arcs from ``hresetn`` to ``core_clk`` are not compared.
 
 ========================  =====  ==============  ==============  ==============
 arcs                      count  SS              TT              FF

@@ -29,8 +29,10 @@ check_handoff` passes on them.
 
 ## Targets and results
 
-Every figure is that of run `signoff-4` (`runs/signoff-4.rst`), `make signoff` and `make
-handoff check_handoff` from an empty build folder at commit f6b2025.
+Every figure is that of run `release-1.2` (`runs/release-1.2.rst`), which ran `make signoff`
+and `make handoff check_handoff` once from a clean clone of the release commit a8b8a72, with
+`build/` on a new empty folder. It rebuilt the layout of run `signoff-4` exactly (the same
+final DEF) and repeated its figures.
 
 | target | specification | measured |
 |---|---|---|
