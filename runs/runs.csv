@@ -68,3 +68,4 @@ area-20,865448c,ECO,,,,,0,,,"As area-18 with tree buffers x6f to x12 (3 threads)
 signoff-4,f6b2025,sign-off,14.5,0.0,7.9,,0,20576,119342,"make signoff SIGNOFF_FLAGS=--record from an empty build folder: SIGNOFF OPEN, 27 checks passed, goals on cell area (20,576 um2) and power (267.3 mW) open in tb/pending; every own check passes, 3,981 hold buffers and 24,337 buffers and inverters added; 56 minutes."
 ci-8,e8e60a7,ECO,12.0,0.0,8.1,,0,,,"bash .ci/run from a clean clone with an empty home folder on the last code commit of release 1.2: 7 of 7 steps in 12 minutes (function 174 s, layout 266 s, early check 218 s); the flow check reads setup +12.0 ps and hold +8.1 ps at FF, and the layout netlist is proved equal to the synthesized one."
 release-1.2,a8b8a72,sign-off,14.5,0.0,7.9,,0,20576,119342,"Release run of 1.2: make signoff from a clean clone with an empty build folder, 54 min: SIGNOFF OPEN, 28 checks passed with the record compared, goals on cell area (20,576 um2) and power (267.3 mW) open in tb/pending, every own check passes, the layout byte for byte that of signoff-4; make handoff check_handoff passes, 19 min."
+ci-9,0ec3c6b,ECO,12.0,0.0,8.1,,0,,,"bash .ci/run from a clean clone with an empty home folder on the release run's record commit: 7 of 7 steps in 12 minutes, the same figures as ci-8."

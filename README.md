@@ -87,7 +87,7 @@ Closed:
   along the clock tree, each ending on a flop known after reset), clock trees, routing with
   no router violation, the ECO stage, GDS and hand-off views.
 - CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 12
-  minutes (run ci-8, commit e8e60a7, the last code commit).
+  minutes (run ci-9, commit 0ec3c6b; run ci-8 on e8e60a7 gave the same).
 
 Open:
 
