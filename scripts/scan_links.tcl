@@ -20,36 +20,17 @@ read_db $layout/final.odb
 set block [ord::get_db_block]
 
 # CHAIN STAGES
-# From one net through buffers and inverters to the next scan input or scan output port,
-# with the cells passed on the way. Functional loads of the net are left behind.
-proc next_stages {net} {
-  set found {}
-  set queue [list [list $net {}]]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue item]
-    lassign $item net cells
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*\]} [$bterm getName]]} {
-        lappend found [list port [$bterm getName] $cells]
-      }
+# The own checks' chain tracer. Only the scan outputs among the ports that it finds end a
+# chain here.
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+proc chain_stages {net} {
+  lmap stage [next_stages $net] {
+    if {[lindex $stage 0] eq "port" && ![string match {scan_out\[*\]} [lindex $stage 1]]} {
+      continue
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst $cells]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [concat $cells [list $inst]]]
-        }
-      }
-    }
+    set stage
   }
-  return $found
 }
 
 # CHAINS
@@ -74,11 +55,11 @@ foreach {clock_port count} $scan_chains {
     set from "scan_in\[$chain\]"
     set position 0
     while {1} {
-      set stages [next_stages $net]
+      set stages [chain_stages $net]
       if {[llength $stages] != 1} {
         error "chain $chain: [llength $stages] scan inputs or scan outputs follow $from (net [$net getName])"
       }
-      lassign [lindex $stages 0] kind target cells
+      lassign [lindex $stages 0] kind target inverted cells
       if {$kind eq "port"} {
         if {$target ne "scan_out\[$chain\]"} {
           error "chain $chain: $from reaches $target"
