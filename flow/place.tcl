@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
+# Global placement weights nets by timing but keeps none of its own buffering and sizing,
+# which it made before the cells were legal and which came to 24,000 rebuffer cells on 1.1.
+# repair_design and the setup repair below buffer the placed netlist (run area-1).
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # SCAN CHAINS

@@ -157,8 +157,8 @@ set sdc_func $::env(SDC_FUNC)
 # than one core clock cycle, since scan_en only changes in scan shift.
 set scan_enable_cycles 10
 # The router's extraction reads hold at the memories' data pins up to 7.2 ps better than
-# sign-off (run correlation-1). Their clock pins get that much more hold uncertainty in the
-# flow than the constraints' 8 ps, so the repair keeps it in hand there alone.
+# sign-off (run correlation-1). Their clock pins get 3 ps more hold uncertainty in the flow
+# than the constraints' 8 ps, so that with the 5 ps hold margin 8 ps stays in hand there.
 set macro_hold_uncertainty 11       ;# ps
 
 proc read_flow_constraints {} {

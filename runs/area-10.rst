@@ -24,8 +24,8 @@ below it: area-10 read 77.6 ps at a context memory's clock pin and 89.9 ps at a 
 buffer's input at SS, against the 60 ps limit. A buffer of its own beside the pin keeps the
 upper net's load to one input. Fed from two levels up it passes the clock report at every
 corner and mode, and from three levels up three of these buffers' inputs read over the
-limit. The tree builder's own way, a latency on the pins with ``-latency_as_skew``, raised
-the whole core tree to 456 to 493 ps in a trial on one placement, and was not taken.
+limit. The tree builder's own way, a latency set on the pins and built as skew (``tools/README.rst``,
+section "Settings of the area trials"), raised the whole core tree to 456 to 493 ps in a trial on one placement, and was not taken.
 
 On area-12 the core clock reaches its registers 364.2 to 400.5 ps late at SS (mean 380.2),
 and the memories 350.9 to 390.1 ps. The hold cells fall from 5,750 to 3,982 and the added
@@ -36,9 +36,8 @@ hold bar. The worst bank read slack is 72.3 ps, on the west lower row. Without g
 We take area-12's flow for release 1.2.
 
 Two more attempts on area-12's flow looked for the rest of the area goal. Placement that
-prices power (``set_opt_config -area_per_power 1``, which lines registers up for their
-clock) started setup repair at -760.8 ps and ended with 20,878 um2 and 5,787 hold cells (run
-area-15). Repairs that price one per cent of the period at 0.6% of area, half the default,
+prices power, which lines registers up for their clock, started setup repair at -760.8 ps and ended with 20,878 um2 and 5,787 hold cells (run
+area-15). Repairs that price one per cent of the period at 0.6% of area, half the router's default,
 ended with 20,839 um2, an SLVT share of 26.1% and 4,309 hold cells (run area-16). Neither is
 taken.
 
@@ -49,6 +48,11 @@ registers, as on 1.1. The flow had read +7.7 ps, under the ECO stage's 8 ps aim.
 ECO stage aiming at 12 ps the flow reads +12.0 ps at the same area and cell count (run
 area-18), and 14 ps gave +14.2 ps. Leaf buffers of BUFx6f read 264.42 mW at sign-off, 2.9
 mW under area-12, but failed the clock report and both bars (run area-17).
+
+Area-17 followed three tree trials on area-12's placement, timed before repair (runs
+cts-10 to cts-12): the router's clock power estimate at a fixed activity fell from 23.7 to
+21.9 mW with BUFx6f leaf buffers, which also made fewer gate copies (410 against 973), while
+BUFx4 leaves left 75.0 ps of slew at a register.
 
 Two more trees looked for area-17's power without its faults, at three threads: BUFx8 leaf
 buffers gave 3,281 tree buffers and stopped below the gate on global routes at -68.1 ps

@@ -1,8 +1,9 @@
 Area-2: repairs that spend slack on area
 ========================================
 
-``set_opt_config -spend_slack 1`` lets the timing-driven placement and setup repair give
-slack beyond the target back for area and power. The trial set it at placement, the clock
+A router setting lets the timing-driven placement and setup repair give slack beyond the
+target back for area and power (``tools/README.rst``, section "Settings of the area
+trials"). The trial set it at placement, the clock
 tree and routing, with release 1.1's flow otherwise.
 
 ======================  ========  ========

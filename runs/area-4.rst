@@ -15,18 +15,18 @@ nearest-neighbour walk. The order is cut into the domain's chains at equal count
 reset, taken from near either end of its part. The chains are traced afterwards from each
 ``scan_in`` to its ``scan_out`` through exactly their own flops.
 
-=======================================  ===========  ===========
-figure                                   area-0       area-4
-=======================================  ===========  ===========
-core links within one leaf               10,981       27,433
-core links sharing neither leaf nor gate 17,078       1,108
-hold buffers after the tree stage        11,633       4,550
-hold buffers at the end                  24,872       6,980
-hold buffers ending on scan SI pins      17,805       144
-setup at SS, flow (ps)                   25.7         18.8
-hold at FF, flow (ps)                    10.1         10.2
-routed wire (um)                         2,353,964    2,396,342
-=======================================  ===========  ===========
+========================================  ===========  ===========
+figure                                    area-0       area-4
+========================================  ===========  ===========
+core links within one leaf                10,981       27,433
+core links sharing neither leaf nor gate  17,078       1,108
+hold buffers after the tree stage         11,633       4,550
+hold buffers at the end                   24,872       6,980
+hold buffers ending on scan SI pins       17,805       144
+setup at SS, flow (ps)                    25.7         18.8
+hold at FF, flow (ps)                     10.1         10.2
+routed wire (um)                          2,353,964    2,396,342
+========================================  ===========  ===========
 
 The floorplan check (18 chains, every flop on one), the scan shift simulation of every
 chain and the check for unknowns after reset pass on the final layout. The 135 SI pins that

@@ -69,3 +69,8 @@ signoff-4,f6b2025,sign-off,14.5,0.0,7.9,,0,20576,119342,"make signoff SIGNOFF_FL
 ci-8,e8e60a7,ECO,12.0,0.0,8.1,,0,,,"bash .ci/run from a clean clone with an empty home folder on the last code commit of release 1.2: 7 of 7 steps in 12 minutes (function 174 s, layout 266 s, early check 218 s); the flow check reads setup +12.0 ps and hold +8.1 ps at FF, and the layout netlist is proved equal to the synthesized one."
 release-1.2,a8b8a72,sign-off,14.5,0.0,7.9,,0,20576,119342,"Release run of 1.2: make signoff from a clean clone with an empty build folder, 54 min: SIGNOFF OPEN, 28 checks passed with the record compared, goals on cell area (20,576 um2) and power (267.3 mW) open in tb/pending, every own check passes, the layout byte for byte that of signoff-4; make handoff check_handoff passes, 19 min."
 ci-9,0ec3c6b,ECO,12.0,0.0,8.1,,0,,,"bash .ci/run from a clean clone with an empty home folder on the release run's record commit: 7 of 7 steps in 12 minutes, the same figures as ci-8."
+recover-1,e01a689,ECO,8.0,0.0,7.2,,0,20672,120930,"Power and size recovery on area-5's database, on global routes and on the extraction: no change of area or of the router's power figure (setup on global routes was -38.8 ps, so nothing was recovered there)."
+cts-9,e01a689,clock tree,,,,,,,,"Context memories' clock pins given a latency that the tree builder builds as skew, on area-8's placement: core tree 456 to 493 ps, 36.9 ps of skew. Not taken."
+cts-10,e01a689,clock tree,-128.7,-23406,,,,,,"Release 1.2 tree settings on area-12's placement before repair: 2,584 buffers, 973 gates, 394 to 415 ps; the router's clock power estimate 23.7 mW (fixed activity)."
+cts-11,e01a689,clock tree,-109.5,-23703,,,,,,"As cts-10 with BUFx6f leaf buffers: 3,720 buffers, 410 gates, leaf slew 52.1 ps, clock power estimate 21.9 mW. Taken to a full layout as area-17."
+cts-12,e01a689,clock tree,-126.2,-27008,,,,,,"As cts-10 with BUFx4 leaf buffers: 4,870 buffers, 75.0 ps of slew at a register, over the tree's 55 ps aim. Not taken."
