@@ -74,3 +74,4 @@ cts-9,e01a689,clock tree,,,,,,,,"Context memories' clock pins given a latency th
 cts-10,e01a689,clock tree,-128.7,-23406,,,,,,"Release 1.2 tree settings on area-12's placement before repair: 2,584 buffers, 973 gates, 394 to 415 ps; the router's clock power estimate 23.7 mW (fixed activity)."
 cts-11,e01a689,clock tree,-109.5,-23703,,,,,,"As cts-10 with BUFx6f leaf buffers: 3,720 buffers, 410 gates, leaf slew 52.1 ps, clock power estimate 21.9 mW. Taken to a full layout as area-17."
 cts-12,e01a689,clock tree,-126.2,-27008,,,,,,"As cts-10 with BUFx4 leaf buffers: 4,870 buffers, 75.0 ps of slew at a register, over the tree's 55 ps aim. Not taken."
+ci-10,f0b5775,ECO,12.0,0.0,8.1,,0,,,"bash .ci/run from a clean clone with an empty home folder after the shared chain tracer and comment changes: 7 of 7 steps in 13 minutes, the same flow figures as ci-8 and ci-9."

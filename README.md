@@ -86,8 +86,10 @@ Closed:
 - Floorplan, grid fed from the plan's bumps, scan (16 core and 2 fabric chains, ordered
   along the clock tree, each ending on a flop known after reset), clock trees, routing with
   no router violation, the ECO stage, GDS and hand-off views.
-- CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 12
-  minutes (run ci-9, commit 0ec3c6b; run ci-8 on e8e60a7 gave the same).
+- CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 13
+  minutes (run ci-10, commit f0b5775; runs ci-8 and ci-9 on e8e60a7 and 0ec3c6b gave the
+  same). The commits after the release commit change comments, records and the own link
+  script, not the layout.
 
 Open:
 
