@@ -256,15 +256,16 @@ module pwe #(
   // CELL BUFFER
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     pwe_bank u_bank (
-      .clk     (core_clk),
-      .rst     (core_rst),
-      .test_en (scan_en),
-      .ce      (bank_ce[bank]),
-      .we      (bank_we[bank]),
-      .addr    (bank_addr[bank]),
-      .wdata   (half_wdata[bank / 8]),
-      .rd_sel  (bank_rd_sel[bank]),
-      .rd_data (bank_rd_data[bank])
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .test_en   (scan_en),
+      .init_done (init_done),
+      .ce        (bank_ce[bank]),
+      .we        (bank_we[bank]),
+      .addr      (bank_addr[bank]),
+      .wdata     (half_wdata[bank / 8]),
+      .rd_sel    (bank_rd_sel[bank]),
+      .rd_data   (bank_rd_data[bank])
     );
   end
 

@@ -2,6 +2,7 @@
 module pwe_sram_256x256 (
   input  logic         clk,
   input  logic         test_en,
+  input  logic         clock_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0] addr,
@@ -11,11 +12,22 @@ module pwe_sram_256x256 (
 
   // The memory is idle during scan shift.
   logic enable;
+  logic gated_clk;
 
   assign enable = ce & ~test_en;
 
-  fakeram7_256x256 u_macro (
+  // The macro's view charges each clock edge, access or not, so the clock runs only in
+  // cycles that clock_en marks, each access among them. The gate opens in scan shift,
+  // where ce_in holds the macro idle.
+  pwe_clock_gate u_clock_gate (
     .clk     (clk),
+    .en      (clock_en),
+    .test_en (test_en),
+    .gclk    (gated_clk)
+  );
+
+  fakeram7_256x256 u_macro (
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (we),
     .addr_in (addr),

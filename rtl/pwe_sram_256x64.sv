@@ -11,11 +11,21 @@ module pwe_sram_256x64 (
 
   // The memory is idle during scan shift.
   logic enable;
+  logic gated_clk;
 
   assign enable = ce & ~test_en;
 
-  fakeram_256x64 u_macro (
+  // The macro's view charges each clock edge, access or not, so the clock runs only in
+  // cycles with an access. The gate opens in scan shift, where ce_in holds the macro idle.
+  pwe_clock_gate u_clock_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (test_en),
+    .gclk    (gated_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (we),
     .addr_in (addr),
