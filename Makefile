@@ -322,6 +322,17 @@ $(OWN_RUN)/x_after_reset_netlist.log: $(OWN_RUN)/pwe_sim.v tb/scan/pwe_reset_x_t
 x_after_reset: $(OWN_DIR)/x_after_reset_rtl.log $(OWN_RUN)/x_after_reset_netlist.log
 	tclsh scripts/x_after_reset.tcl rtl=$(word 1,$^) netlist=$(word 2,$^) $(OWN_PENDING) | tee $(OWN_RUN)/x_after_reset.log
 
+# Access and clock cycles of each memory over the bench's workload run, from counters bound
+# into the memory wrappers, and the clock pin power of the macros that follows from them.
+MEMORY_ACCESS_PLUSARGS = $(filter +%,$(shell $(BENCH_INFO) runs $(DESIGN_JSON) workload))
+
+.PHONY: memory_access
+
+memory_access: bench-list
+	mkdir -p $(OWN_DIR)
+	$(BENCH_SIM) --seed 1 scripts/memory_access.sv $(MEMORY_ACCESS_PLUSARGS) $(call keep_log,$(OWN_DIR)/memory_access_sim.log)
+	$(PYTHON) scripts/memory_access.py $(OWN_DIR)/memory_access_sim.log | tee $(OWN_DIR)/memory_access.log
+
 # The cells that the layout adds to the synthesized netlist, by cause and stage, with their
 # power from the last sign-off run. Hold buffers and the buffers and inverters added are
 # held to the plan's bars (section "Area and power").
