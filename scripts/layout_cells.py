@@ -30,7 +30,7 @@ ADDED_CLASSES = [
     "netlist ECO",
     "other",
 ]
-KEPT_CLASSES = ["flops", "clock gates", "synthesized logic"]
+KEPT_CLASSES = ["flops", "clock gates", "memory clock gates", "synthesized logic"]
 HOLD_PIN_CLASSES = ["scan flop SI", "flop D", "flop SE", "clock gate enable", "inverter input",
                     "buffer input", "other logic input", "macro pin", "output port", "several classes"]
 
@@ -387,7 +387,12 @@ def main():
         elif kind.startswith("BLOCK"):
             role[name] = "memories"
         elif name in synthesized:
-            role[name] = "flops" if is_flop(master) else "clock gates" if master.startswith("ICG") else "synthesized logic"
+            if is_flop(master):
+                role[name] = "flops"
+            elif master.startswith("ICG"):
+                role[name] = "memory clock gates" if ".u_clock_gate." in plain(name) else "clock gates"
+            else:
+                role[name] = "synthesized logic"
         else:
             role[name] = added_class(name, master)
     removed = {name: master for name, master in synthesized.items() if name not in components}
@@ -534,6 +539,17 @@ def main():
               f"{'match' if same else 'MISMATCH'}")
         print()
         checks.append(("power_classes_sum", same))
+
+        by_macro = collections.defaultdict(lambda: [0, 0.0, 0.0])
+        for name, (master, _) in components.items():
+            if role[name] == "memories":
+                by_macro[master][0] += 1
+                by_macro[master][1] += power[name][1]
+                by_macro[master][2] += power[name][2]
+        table("MEMORIES BY MACRO (power from the table, without the specification's figure per memory)",
+              ["macro", "count", "power_mw", "leakage_mw", "power_per_memory_mw"],
+              [[master, figures[0], f"{figures[1] * 1e3:.3f}", f"{figures[2] * 1e3:.3f}",
+                f"{figures[1] * 1e3 / figures[0]:.3f}"] for master, figures in sorted(by_macro.items())])
 
     # REMOVED SYNTHESIZED CELLS
     removed_rows = collections.defaultdict(lambda: [0, 0.0])
