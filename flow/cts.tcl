@@ -11,9 +11,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # CLOCK TREE
-# The macros' clock pins stay on the register tree. This tree builder takes them as
-# ordinary sinks and balances them with the registers, so no separate macro tree is
-# built; scripts/clock_report.tcl shows their latency against the registers'.
+# The memories' clock gates stay on the register tree as ordinary sinks, so no separate
+# macro tree is built; scripts/clock_report.tcl shows the macros' latency against the
+# registers'. The tree builder puts a buffer after each memory gate and balances the tree
+# against those branches, which took the registers' mean insertion delay at SS from 380 to
+# 441 ps (run gate-4). Built with the memories off their gates, the tree kept its depth, but
+# the memories came later than their registers and hold repair took two to three times as
+# many buffers (runs gate-5 to gate-7).
 # A clock gate stands about 230 ps earlier in the tree than its registers, which its
 # enable path pays for. Copies of the wide gates each drive fewer registers and so stand
 # later, which took 30 ps off the worst enable path.
@@ -27,46 +31,46 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # SCAN CHAINS BY THE TREE
 source flow/scan_reorder.tcl
 
-# CONTEXT MEMORIES CLOCKED EARLY
-# Each engine writes its context memories from registers a few um away, against 50 ps of
-# hold at a memory input, so most of the memories' hold cells stood on these data pins.
-# Each memory's clock gets a buffer of its own beside the pin, fed from the tree net
-# $context_clock_levels levels above its leaf, so it leads its registers by about one
-# buffer. The write paths pay for that in setup, and the context read gains it. Taken
-# straight from the upper net, the pins put 24 tree pins over the clock-path slew limit.
-set context_memories {}
+# MEMORY CLOCK GATES
+# Each memory's clock gate stands beside its clock pin and is built into the tree as a
+# sink. A gate whose memory has an entry above 0 in memory_clock_levels is then moved that
+# many levels up the tree, so that its memory leads the registers around it. Each engine
+# writes its context memories from registers a few um away, against 50 ps of hold at a
+# memory input; the write paths and the gate's enable pay for the lead in setup, and the
+# context read gains it.
+set moved_gates {}
+set memories {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $context_master} {
-    lappend context_memories $inst
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
   }
 }
-set buffer_master [[ord::get_db] findMaster $context_clock_buffer]
-set index 0
-foreach inst $context_memories {
-  set clock_pin [$inst findITerm clk]
-  set net [$clock_pin getNet]
-  for {set level 0} {$level < $context_clock_levels} {incr level} {
+foreach inst $memories {
+  set levels [dict get $memory_clock_levels [[$inst getMaster] getName]]
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  while {![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set gate_clock [[$driver getInst] findITerm CLK]
+  set leaf [$gate_clock getNet]
+  set net $leaf
+  for {set level 0} {$level < $levels} {incr level} {
     set driver [[$net getFirstOutput] getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
     set net [[$driver findITerm A] getNet]
   }
-  set leaf [$clock_pin getNet]
-  set buffer [odb::dbInst_create $block $buffer_master context_clock_buffer_$index]
-  set lead [odb::dbNet_create $block context_clock_$index]
-  $buffer setLocation [[$clock_pin getBBox] xMin] [[$clock_pin getBBox] yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $lead
-  $clock_pin disconnect
-  $clock_pin connect $lead
-  if {[llength [$leaf getITerms]] == 1} {
-    odb::dbInst_destroy [[$leaf getFirstOutput] getInst]
-    odb::dbNet_destroy $leaf
+  if {$net ne $leaf} {
+    lappend moved_gates [[$gate_clock getInst] getName]
+    $gate_clock disconnect
+    $gate_clock connect $net
+    if {[llength [$leaf getITerms]] == 1} {
+      odb::dbInst_destroy [[$leaf getFirstOutput] getInst]
+      odb::dbNet_destroy $leaf
+    }
   }
-  puts "[$inst getName] clocked from [$net getName], $level levels above its leaf"
-  incr index
+  puts "[$inst getName] gated from [$net getName], $level levels above its leaf"
 }
 
 # CONSTRAINTS WITH THE TREE
@@ -75,6 +79,16 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 report_clock_latency -digits 1
+
+# A moved gate's clock pin hangs on a net that was built without it, and that net's wire
+# now reaches the gate. Over the tree's 55 ps aim the stage stops.
+foreach gate $moved_gates {
+  set slew [get_property [get_pins $gate/CLK] slew_max]
+  puts [format "%s/CLK slew %.1f ps" $gate $slew]
+  if {$slew > 55.0} {
+    error "$gate/CLK: clock slew $slew ps over 55 ps after the move"
+  }
+}
 
 # TIMING REPAIR
 repair_design
