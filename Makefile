@@ -357,7 +357,7 @@ signoff_figures:
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --pin-log $(LOGS)/check_floorplan_final.log --pending $(OWN_PENDING) \
 	  --bank-report $(REPORTS)/bank_read_slack.rpt --clock-reports $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REPORTS)/clock_$(mode)_$(corner).rpt)) \
 	  --own scan_shift=$(OWN_RUN)/scan_shift.log x_after_reset=$(OWN_RUN)/x_after_reset.log \
-	    layout_cells=$(OWN_RUN)/layout_cells.log \
+	    memory_access=$(OWN_DIR)/memory_access.log layout_cells=$(OWN_RUN)/layout_cells.log \
 	  | tee $(OWN_RUN)/signoff_figures.log
 
 # SIGN-OFF
@@ -375,7 +375,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k OWN_DEF=$(LAYOUT_DIR)/final.def check_floorplan clock_report bank_read_slack \
-	  scan_shift x_after_reset layout_cells signoff_figures || status=1; \
+	  scan_shift x_after_reset memory_access layout_cells signoff_figures || status=1; \
 	exit $$status
 
 # FUNCTIONAL ECO
@@ -521,9 +521,11 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Testbench, coverage and mutants under the sign-off command
+# Testbench, coverage and mutants under the sign-off command, and the memories' clocked
+# cycles against their accesses
 ci_function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
+	$(MAKE) --no-print-directory memory_access
 
 ci_synthesis: synth equiv-synth
 
