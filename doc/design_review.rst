@@ -316,3 +316,110 @@ lengths within one of each other, chain ends known after reset and never a synch
 first stage or a port driver, the scan ports' budgets with chain heads and tails far from
 the west edge, the static drop with fewer cells on the same grid, the SLVT share and the
 arithmetic of the budget and throughput tables.
+
+Release 1.3: memory clock gates
+-------------------------------
+
+The gated RTL, the section "Memory clock gates" of the plan and the flow scripts were
+reviewed while the layout trials ran, by simulating each case on the RTL with probes of
+its own and by timing trial layouts. The findings rest on commit 31919b9's RTL and on the
+layouts of runs gate-1 and gate-4 and the scripts of run gate-7. Gate-0's failing bench
+runs, which led to the banks' write window, came before the review and are in that run's
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - A gate moved up the tree hangs, without a buffer, on a net built without it. On run
+       gate-1 the context gates of engine 0 read 63.7 and 62.6 ps of clock slew at SS, 109
+       and 94 um from their new net's driver, against the limit of 60 ps. With the scripts
+       of run gate-7, 12 of the 36 gate clock pins read 71 to 94 ps on placement estimates.
+     - high
+     - Every gate is held beside its memory through placement, only the context gates move,
+       and the tree stage times each moved gate's clock pin after the move and stops over
+       55 ps.
+     - ``make clock_report`` (failed on gate-1, passed at 52.0 ps on gate-4); the tree
+       stage's check, 54.9 ps at worst on gate-4's placement
+   * - G-2
+     - Gates moved by counting levels do not keep the memories ahead of their registers. An
+       ICGx5 SLVT gate takes 41.8 ps into a memory pin against 20 to 35 ps for a tree level,
+       so with run gate-7's scripts the context memories lost 15 to 69 ps of their lead and
+       those of engines 0, 1 and 7 came after the register mean, where release 1.2's plan
+       counted 1,768 hold cells on their data pins without a lead.
+     - medium
+     - The tree builder balances the gates with a buffer after each (gate-3's method), which
+       leaves the context memories 32 to 72 ps ahead and the others within 11 ps of the
+       register mean on gate-4. The clock report gives the macros' arrival beside the
+       registers'.
+     - run gate-4's clock report and the memory timing table in the plan
+   * - G-3
+     - The link memory's gate enable is the tightest enable path, 58.1 ps at SS on gate-4,
+       from an engine's ``link_req`` through the OR of eight requests and the chain grant.
+       Moving that gate up would cost it 20 to 35 ps.
+     - low
+     - The link gate stays on its leaf. A wider enable, ``chain_req | (|link_req)``, would
+       leave the grant out of the path and clock the macro in a few more cycles; it is kept
+       in reserve.
+     - the flow's setup report at SS; sign-off's slack
+   * - G-4
+     - A gate held open is release 1.2's clocking and passes the bench: with every memory
+       gate's enable tied high, six runs tried passed, and the memory access report accepted
+       it, since it failed only on fewer edges than accesses. A stuck enable or a bank
+       window held above zero would likely survive the sign-off mutant draw.
+     - low
+     - ``scripts/memory_access.py`` fails where a context, free list, link or queue memory is
+       clocked in any cycle without an access, or a bank beyond its accesses, seven cycles
+       after each write and 512 cycles of reset and table clear.
+     - ``make memory_access`` in CI and in ``make signoff``; it failed on a copy with every
+       gate enable tied high (32 memories over their bound)
+   * - G-5
+     - The plan did not match the scripts being tried. Its "Clock tree" section described
+       one trial, "Clocks" claimed the same insertion delay for memories and registers with
+       no run behind it, and the power estimate left out the buffer after each gate.
+     - low
+     - The plan describes gate-4's tree with its arrivals, and says what the estimate leaves
+       out and that the tree is deeper.
+     - reading the plan against run gate-4
+
+Checked and found sound:
+
+- No access is lost, moved or added by a gate. A probe in the four wrappers compared each
+  gated edge with the enable sampled at the clock edge in the twelve bench runs, six random
+  starts of ``resets`` and ``workload`` and four runs built in Verilator, and found none.
+  Context, free list, link and queue memories were clocked in exactly their access cycles.
+- A context write in the first cycle after reset. The first write passes its gate at the
+  first edge after ``core_rst`` falls, 256 writes follow, and none falls in reset, where
+  ``ce`` holds ``~rst`` and the gate is shut. The ``resets`` run, with a reset in every cycle
+  of an access, lost no access.
+- An AHB context access never meets an engine access at a macro. The engine is the macros'
+  only master and runs one operation at a time (read from ``pwe_engine``, with the
+  ``one_operation`` assertion in every run). This was checked by reading, not by a test.
+- A bank never takes a read and a write in one cycle (a probe on ``rd_sel``, ``ce`` and
+  ``we`` in three runs, which failed on a copy whose read select also took writes). The
+  write window reloads on each write, clears in reset, and left no cycle without a bank
+  edge within seven cycles of a write.
+- Scan shift and the first functional cycle. ``scan_en`` rose and fell 400 times at five
+  phases of the clock and once across a core reset's release. Every gate passed exactly the
+  cycles with ``ENA | SE``, with no glitch, and the gated and ungated RTL gave the same
+  record.
+- The bank read path. A gated macro keeps its last output where the model gave X after an
+  edge without a read. With the bank's mask removed every run fails, gated and ungated, and
+  with it both pass, so nothing rests on either behaviour.
+- The slot watch. The distance in gated edges never differed from the free-running distance
+  for any read, and 11 runs reached the least distance of eight. A window of six cycles
+  fails 11 of the 12 runs, and without the ``~init_done`` term every run fails, as the
+  plan says.
+- Timing on gate-4. The enables have 58.1 ps of setup or more at SS and 114.3 ps of hold or
+  more at FF. Memory inputs have 18.3 ps of hold or more at FF in both modes. Memory clock
+  pins read 23 ps of slew at most, and every gate stands within 9.2 um of its memory's clock
+  pin.
+
+Not checked in the review: the static drop, for which no trial had a power table, the
+netlist simulations of the trials, and sign-off.

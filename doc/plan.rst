@@ -483,7 +483,7 @@ Clocks
 ==============  ============  =============  ============================================
 clock           func          shift          loads
 ==============  ============  =============  ============================================
-``core_clk``    678 ps        10 ns          every core flop and all 36 SRAM clock pins
+``core_clk``    678 ps        10 ns          every core flop and the 36 SRAM clock gates
 ``hclk``        2.0 ns        10 ns          AHB slave and its synchronizers
 ==============  ============  =============  ============================================
 
@@ -493,14 +493,34 @@ handshake is up. The held words are bounded by the capturing clock's period (678
 the core, 2 ns into ``hclk``), because the receiver takes them two edges after the handshake
 at the earliest.
 
-The SRAM clock pins join the register clock tree, so a macro and the registers around it
-see the same insertion delay and the budgets below hold without a separate macro tree. The
-16 context memories are the exception: each is clocked about one buffer ahead of its
-registers (section "Area and power"). Every macro input needs 50 ps of hold at every
-corner.
-
 Every register group with a load enable is clock gated through ``pwe_clock_gate`` (the kit
 ICG with its ``SE`` pin as test enable).
+
+From revision 0x50570101 in release 1.3, each SRAM is clocked through a ``pwe_clock_gate``
+of its own in its wrapper. The gate stands beside the macro's clock pin and its clock input
+joins the register clock tree, so a macro and the registers around it see about the same
+insertion delay and the budgets below hold without a separate macro tree. The 16 context
+memories are the exception: each gate hangs two tree levels above its leaf, so that its
+memory is clocked about one buffer ahead of the registers (section "Area and power").
+Every macro input needs 50 ps of hold at every corner.
+
+=====================  ====================================================  ==========================
+memory                 gate enable, func                                     scan shift
+=====================  ====================================================  ==========================
+context, free list,    the memory's ``ce``                                   gate open (``SE``), ``ce_in``
+link, queue                                                                  low, macro idle
+bank                   ``ce``, or a write in the last seven cycles, or       gate open (``SE``), ``ce_in``
+                       ``init_done`` low                                     low, macro idle
+=====================  ====================================================  ==========================
+
+The gate's latch takes the enable while the clock is low and passes the next rising edge,
+so the memory sees an edge in exactly the cycles in which it saw ``ce`` high before, and
+``ce_in`` still carries the access. A bank also keeps its clock through reset and the table
+clear, and for the seven cycles after each write. The bank model of the testbench counts its
+own clock edges as core cycles when it checks that no slot is read within eight cycles of
+its write. With the clock running through that window, every read that the check judges
+sees the true distance. Gated by the access alone, correct reads failed the check, and a
+window of six cycles fails it too, on reads made exactly eight cycles after a write.
 
 Scan
 ----
@@ -510,9 +530,13 @@ chains 16 and 17 on ``hclk``. The chains are first stitched by location after th
 global placement, and ordered again along the clock tree once it is built (section "Area
 and power"), so that neighbours in a chain hang from one leaf. Every chain ends on a flop
 that is known after reset, never on a synchronizer's first stage or a flop that drives a
-port. The RTL drives ``scan_out`` low until the chains are stitched. ``scan_en`` drives the test enable of every clock gate and
-holds every SRAM's ``ce`` low (``ce_in = ce & ~test_en`` in the wrappers), so the macros stay
-idle during shift. Both clocks shift at 10 ns.
+port. The RTL drives ``scan_out`` low until the chains are stitched. ``scan_en`` drives the
+test enable of every clock gate, the memories' gates included, and holds every SRAM's
+``ce`` low (``ce_in = ce & ~test_en`` in the wrappers), so the macros are clocked but stay
+idle during shift. In the first functional cycle after shift, each memory gate's latch has
+taken its enable from the shifted-in registers in the low phase before the capture edge,
+as ``ce_in`` does, so capture sees the same access with or without the gates. Both clocks
+shift at 10 ns.
 
 Floorplan
 ---------
@@ -674,8 +698,9 @@ wire otherwise reaches about 87 ps there (run route-3). The tree builder aims at
 skew, under the 30 ps by which a port register may stray from the mean arrival that the port
 budgets count from.
 
-The memories' clock pins are ordinary sinks of the register tree, and each context memory
-has a clock buffer of its own fed from two levels above its leaf (section "Clocks"). Wide
+The memories' clock gates are ordinary sinks of the register tree, each with a buffer of
+its own after it, and each context memory's gate is then moved two levels above its leaf
+(section "Clocks"). Wide
 clock gates are copied, so that each copy drives a smaller subtree, but a gate still stands
 about 200 ps ahead of its registers at the slow corner (run grid-2), which every enable path
 pays for. The insertion delay of each clock by corner is given in the integration notes,
@@ -903,6 +928,99 @@ at 12 ps, which cost no area (run area-18), and the release layout reads +14.5 p
 ``tb/pending``: the flops and the synthesized logic are 86% of the cell area, and the flops
 and the tree's leaves draw 25.8 of the cells' 38.2 mW. The trees that drew less broke the
 clock-path slew limit (runs area-17 and area-20).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 gates each memory's clock. The kit's four memory views charge 1.345 pJ on each
+rising and each falling edge of ``clk``, with no condition on ``ce_in``, so a memory draws
+``2 x 1.345 pJ x 1.475 GHz = 3.97`` mW whether it is accessed or not. On release 1.2 that
+was 142.8 mW of the 148.1 mW that sign-off gave the memories' views on the workload (run
+release-1.2), with 4.6 mW of leakage and 0.6 mW on the other pins. Compiled memories
+usually charge little for a cycle without ``ce``, so on them the saving would be far
+smaller than on these views. The 81 mW that sign-off adds as the specification's memory
+power does not depend on activity and stays.
+
+The access rates come from counters bound into the wrappers on the bench's workload run
+(``make memory_access``, run access-1), over all 40,350 cycles of the run, reset and table
+clear included, as sign-off's power takes them.
+
+===============  =====  ========  ============  ============  ===========
+memory           count  access    clocked       clock power   ungated
+                        (cycles)  (cycles)      (mW)          (mW)
+===============  =====  ========  ============  ============  ===========
+context static   8      6.52%     6.52%         2.07          31.74
+context state    8      8.35%     8.35%         2.65          31.74
+bank             16     3.70%     10.64%        6.76          63.48
+free list        1      24.75%    24.75%        0.98          3.97
+link             1      25.98%    25.98%        1.03          3.97
+queue            2      3.81%     3.81%         0.30          7.94
+all              36     6.57%     9.66%         13.79         142.84
+===============  =====  ========  ============  ============  ===========
+
+The banks are clocked nearly three times as often as they are accessed, for the window
+after each write (section "Clocks"), which costs 4.4 mW of the estimate. No memory is
+accessed in every cycle. The free list and link memories, the busiest, see a cell's pop,
+push, link write and chain read.
+
+The estimate for the workload at TT takes release 1.2's figures and changes only the
+memories' clock pins and what the gates themselves add:
+
+==========================================  ===========  ===========
+class                                       1.2 (mW)     1.3 (mW)
+==========================================  ===========  ===========
+memories' views, clock pins                 142.84       13.79
+memories' views, leakage and other pins     5.23         5.23
+memories, the specification's figure        81.00        81.00
+standard cells                              38.24        37.8
+block                                       267.30       137.8
+==========================================  ===========  ===========
+
+The cells lose most of the 0.65 mW that the memories' clock pins (25 fF each) drew from
+the leaf nets, and the 36 gates and the banks' 48 window flops add about 0.1 mW. The goal
+on power is this estimate plus 10 mW, 147.8 mW. The estimate was made before the first
+layout, and it does not count the buffer that the tree builder puts after each gate, which
+switches only with its memory's clock, nor the deeper tree that came with the gates (below).
+
+Each gate is held beside its memory's clock pin through global placement, 3 um outside the
+macro's halo, so that its enable logic is placed near it and the gated net stays a few um
+long. The tree builder takes the gates as sinks, puts a BUFx16f after each and balances the
+tree against those branches. The 16 context gates are then moved two levels up the tree,
+which takes over the early clocking of release 1.2's context buffers, and the tree stage
+stops if a moved gate's clock pin is over 55 ps of slew. Runs gate-1 to gate-7 tried the
+other ways: gates placed by their enable logic, gates hung on the ungated tree after it was
+built, and a tree built with the memories off their gates. Only this one kept the memories
+ahead of their registers, and it needs the fewest hold buffers, but it took the registers'
+mean insertion delay at SS from 380 to 441 ps (clock report, run gate-4).
+
+On run gate-4, timed by the flow at SS for setup and FF for hold, the memories and their
+gates stand as follows (late arrivals at SS, against a register mean of 441 ps):
+
+==========  ===========  ==========  =========  =========  ==========  ==========  ==========
+memory      clock pin    gate clock  enable     data in    data out    data in     enable
+            (ps)         (ps)        setup ps   setup ps   setup ps    hold ps     hold ps
+==========  ===========  ==========  =========  =========  ==========  ==========  ==========
+context     394 to 431   343 to 378  92.4       107.8      185.8       18.3        137.9
+bank        452 to 474   400 to 416  98.2       67.1       136.3       27.8        114.3
+free list   464          412         92.7       31.6       254.0       20.8        138.0
+link        470          404         58.1       20.6       302.5       36.5        157.5
+queue       466 to 469   405 to 407  167.7      101.7      287.0       25.7        146.2
+==========  ===========  ==========  =========  =========  ==========  ==========  ==========
+
+Only the bank command leaves a register straight for the gate (``bank_ce`` in
+``pwe_wxbar``); its worst enable path starts at ``init_done``. The context enables come
+through the engine's issue and write-back logic and the core reset, the link enable through
+the OR of the eight engines' link requests and the chain grant, the free list's through its
+grant and pop, and the queue's through the store and read logic. The link enable is the
+tightest, at 58.1 ps. Every memory's gate clock comes 52 to 66 ps before its memory's, the
+gate and its buffer, which the enables pay for. The bank read path's worst stage is 98.9 ps
+(bank 1, from the macro to the pair register), against 72.5 ps on release 1.2, where the
+stage from the west lower row register to the builder was the worst. That stage now has
+108.9 ps, and the macro stages range from 98.9 to 200.3 ps against 109.3 to 235.2 ps. The context loop, from the
+memory through the capture register, has 185.8 ps. Hold at the memory inputs is at least
+18.3 ps at FF after repair, in both modes. The clock-path slew is at most 52.0 ps at SS,
+on the trunk, and the moved context gates' pins read at most 54.9 ps on placement
+estimates. The drop falls with the power, since the grid and bumps are unchanged.
 
 Throughput
 ----------

@@ -64,5 +64,6 @@ slew on placement estimates, 50 to 114 um from their drivers.
 
 We take gate-3's method with two levels for the context gates, routed as gate-4. The tree
 stage now times each moved gate's clock pin right after the move and stops above the
-tree's 55 ps aim (engine 0's state memory gate reads 54.9 ps on gate-4's placement). The
+tree's 55 ps aim (engine 0's state memory gate reads 54.9 ps on gate-4's placement). On that placement
+with the context gates moved four levels, the check stopped the stage at 84.9 ps. The
 deeper tree stands as a weakness of release 1.3.

@@ -75,3 +75,12 @@ cts-10,e01a689,clock tree,-128.7,-23406,,,,,,"Release 1.2 tree settings on area-
 cts-11,e01a689,clock tree,-109.5,-23703,,,,,,"As cts-10 with BUFx6f leaf buffers: 3,720 buffers, 410 gates, leaf slew 52.1 ps, clock power estimate 21.9 mW. Taken to a full layout as area-17."
 cts-12,e01a689,clock tree,-126.2,-27008,,,,,,"As cts-10 with BUFx4 leaf buffers: 4,870 buffers, 75.0 ps of slew at a register, over the tree's 55 ps aim. Not taken."
 ci-10,f0b5775,ECO,12.0,0.0,8.1,,0,,,"bash .ci/run from a clean clone with an empty home folder after the shared chain tracer and comment changes: 7 of 7 steps in 13 minutes, the same flow figures as ci-8 and ci-9."
+access-1,31919b9,simulation,,,,,,,,"Memory access rates on the workload run, 40,350 cycles: accessed 6.57%, clocked 9.66% (banks 3.70% and 10.64%), 13.8 mW of macro clock pin power against 142.8 mW ungated."
+gate-0,31919b9,simulation,,,,,,,,"Bank gates on the access alone fail the bank model's slot watch in every bench run (1,399 errors on workload); a write window of six fails 11 of 12 runs, seven passes all twelve."
+gate-1,31919b9,ECO,25.5,0.0,7.4,,0,20784,118674,"Memory gates placed by their enable logic, built as sinks, context gates two levels up: two context gate clock pins at 63.7 and 62.6 ps of slew, over 60. Not taken."
+gate-2,31919b9,clock tree,-7.4,-10.1,0.7,,,20955,123932,"Gates off the tree while it is built, hung on the nearest ungated leaf (or one level up: -86.1 ps, 21,153 um2): up to 180 um from a bank gate, 7,872 and 10,527 hold buffers. Not taken."
+gate-3,31919b9,clock tree,-3.7,-3.7,5.8,,,20360,116522,"Gates beside their memories through placement, built as sinks, context gates two levels up: 782 hold buffers (one level up: 1,673). Taken."
+gate-4,31919b9,ECO,15.0,0.0,7.7,,0,20604,118918,"Gate-3 routed: 3,588 hold buffers, 24,169 buffers and inverters added, slew 52.0 ps, bank read 98.9 ps, register insertion 426 to 458 ps at SS (release 1.2: 364 to 401)."
+gate-5,31919b9,clock tree,6.4,0.0,5.8,,,20530,118709,"Tree built with the memories off their gates, ICGx4 RVT gates moved 2/1 levels (2/0: 3,180 hold buffers): tree depth of 1.2 but 2,897 hold buffers. Not taken."
+gate-6,31919b9,clock tree,-1.6,-1.6,6.6,,,20391,117511,"As gate-5 moved 3/2 levels (2/2: 2,755): 2,161 hold buffers; an ICGx4 RVT gate took 133 ps into a memory pin. Not taken."
+gate-7,31919b9,clock tree,-3.1,-3.1,6.1,,,20347,116684,"As gate-5 with ICGx5 SLVT gates moved 3/2 levels (2/1: 2,339 hold buffers): 1,160 hold buffers, but 12 of 36 moved gate clock pins at 71 to 94 ps of slew with the 2/1 scripts. Not taken."
