@@ -326,12 +326,18 @@ x_after_reset: $(OWN_DIR)/x_after_reset_rtl.log $(OWN_RUN)/x_after_reset_netlist
 # into the memory wrappers, and the clock pin power of the macros that follows from them.
 MEMORY_ACCESS_PLUSARGS = $(filter +%,$(shell $(BENCH_INFO) runs $(DESIGN_JSON) workload))
 
-.PHONY: memory_access
+.PHONY: memory_access memory_toggles
 
 memory_access: bench-list
 	mkdir -p $(OWN_DIR)
 	$(BENCH_SIM) --seed 1 scripts/memory_access.sv $(MEMORY_ACCESS_PLUSARGS) $(call keep_log,$(OWN_DIR)/memory_access_sim.log)
 	$(PYTHON) scripts/memory_access.py $(OWN_DIR)/memory_access_sim.log | tee $(OWN_DIR)/memory_access.log
+
+# The memories' clock pin toggle rates in the last sign-off run's workload activity, beside
+# the clocked cycles that the access counters measured.
+memory_toggles: memory_access
+	$(PYTHON) scripts/memory_toggles.py $(SIGNOFF_DIR)/activity/activity.tcl $(OWN_DIR)/memory_access.log \
+	  | tee $(OWN_DIR)/memory_toggles.log
 
 # The cells that the layout adds to the synthesized netlist, by cause and stage, with their
 # power from the last sign-off run. Hold buffers and the buffers and inverters added are
@@ -375,7 +381,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k OWN_DEF=$(LAYOUT_DIR)/final.def check_floorplan clock_report bank_read_slack \
-	  scan_shift x_after_reset memory_access layout_cells signoff_figures || status=1; \
+	  scan_shift x_after_reset memory_access memory_toggles layout_cells signoff_figures || status=1; \
 	exit $$status
 
 # FUNCTIONAL ECO

@@ -82,6 +82,10 @@ if {$needed} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   scan_enable_low 0
+
+  # A hold buffer can be left at the far end of a long wire, over its slew and capacitance
+  # limits (hold200088 on the queue memory's write data, run signoff-5).
+  repair_design
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -133,5 +137,9 @@ write_spef $layout_dir/final.spef
 # The timer keeps the parasitics that it read until the new extraction is read back.
 if {$needed} {
   read_corner_parasitics $corners $layout_dir/final.spef
-  puts "After the ECO: [violations]"
+  set after [violations]
+  puts "After the ECO: $after"
+  if {[dict get $after slew] > 0 || [dict get $after capacitance] > 0} {
+    error "slew or capacitance limits still broken after the ECO: $after"
+  }
 }
