@@ -363,7 +363,8 @@ signoff_figures:
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --pin-log $(LOGS)/check_floorplan_final.log --pending $(OWN_PENDING) \
 	  --bank-report $(REPORTS)/bank_read_slack.rpt --clock-reports $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REPORTS)/clock_$(mode)_$(corner).rpt)) \
 	  --own scan_shift=$(OWN_RUN)/scan_shift.log x_after_reset=$(OWN_RUN)/x_after_reset.log \
-	    memory_access=$(OWN_DIR)/memory_access.log layout_cells=$(OWN_RUN)/layout_cells.log \
+	    memory_access=$(OWN_DIR)/memory_access.log memory_toggles=$(OWN_DIR)/memory_toggles.log \
+	    layout_cells=$(OWN_RUN)/layout_cells.log \
 	  | tee $(OWN_RUN)/signoff_figures.log
 
 # SIGN-OFF

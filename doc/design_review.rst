@@ -388,6 +388,20 @@ record.
        out and that the tree is deeper.
      - reading the plan against run gate-4
 
+   * - G-6
+     - Found after the review, by ``make check_handoff`` on run signoff-6. The context
+       memories, clocked ahead of the registers, give the hand-off views' shortest clock
+       tree path, about 60 ps before the registers' mean arrival at SS. A chip balancing its
+       clock to it launches the inputs that early, and 41 inputs at FF and 3 at SS then miss
+       hold by up to 8 ps, though sign-off passes them from the mean arrival.
+     - high
+     - Open. Repairing hold at the core clock's inputs from the earliest memory clock pin
+       (run inputs-1) passed the hold budgets at TT and FF but took the flow's setup to
+       +1.5 ps and left one clock to output 0.8 ps short at SS. The fix is to narrow the
+       spread of the views' clock tree paths, by a smaller lead of the context memories,
+       whose hold buffers must then fit under the bar.
+     - ``make check_handoff`` (fails on signoff-6); ``signoff/pending``
+
 Checked and found sound:
 
 - No access is lost, moved or added by a gate. A probe in the four wrappers compared each

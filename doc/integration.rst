@@ -7,11 +7,11 @@ outline was fixed at RTL freeze and has not changed since. The cell bus and pack
 are on the south edge, and the AHB-Lite port, the clocks, the resets and the scan ports on
 the west edge. The north and east edges have no pins.
 
-These notes are for release 1.2 of revision 0x50570101. It has the function, ports, pins,
-outline and constraints of release 1.1 and a new layout, made from the RTL that holds ECO 1's
-change. Every figure below comes from run release-1.2 (commit a8b8a72), the release run: ``make
-signoff`` and ``make handoff check_handoff`` from a clean clone. The hand-off views hold its
-layout.
+These notes are for release 1.3 of revision 0x50570101. It has the function, ports, pins,
+outline and constraints of release 1.2, with each memory's clock gated by its access enable.
+Every figure below comes from run signoff-6 (commit ea85bce): ``make signoff`` from an empty
+build folder and ``make handoff check_handoff`` on the same build. The hand-off views hold
+its layout.
 
 Clocks
 ------
@@ -29,26 +29,29 @@ the chip's clock at the pins must be balanced against that insertion delay, whic
 views give for each clock.
 
 The table gives the insertion delay from the clock pin to the register clock pins, in ps,
-from the clock reports of run release-1.2 (``scripts/clock_report.tcl``, functional mode; the
+from the clock reports of run signoff-6 (``scripts/clock_report.tcl``, functional mode; the
 shift mode gives the same figures). The spread is the latest register less the earliest. The
 corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ======  ============  =====================  ======  ==========================
 corner  clock         min / mean / max       spread  worst slew at a tree pin
 ======  ============  =====================  ======  ==========================
-SS      ``core_clk``  364.2 / 380.2 / 400.5  36.3    53.0
-SS      ``hclk``      121.8 / 123.3 / 125.5  3.7     46.0
-TT      ``core_clk``  287.1 / 298.7 / 316.8  29.7    46.5
-TT      ``hclk``      95.7 / 97.2 / 98.9     3.2     42.6
-FF      ``core_clk``  242.8 / 256.0 / 273.1  30.3    45.9
-FF      ``hclk``      82.2 / 83.9 / 85.6     3.4     42.1
+SS      ``core_clk``  425.5 / 441.0 / 457.7  32.2    52.0
+SS      ``hclk``      118.8 / 120.2 / 120.9  2.1     41.9
+TT      ``core_clk``  333.6 / 346.0 / 360.6  27.0    47.7
+TT      ``hclk``      89.7 / 90.7 / 91.8     2.2     28.8
+FF      ``core_clk``  282.5 / 295.7 / 310.9  28.4    45.7
+FF      ``hclk``      74.4 / 75.6 / 77.5     3.0     22.2
 ======  ============  =====================  ======  ==========================
 
-The memories' clock pins are sinks of the register tree, at 350.9 to 390.1 ps at SS. Each of
-the 16 context memories takes its clock from a buffer of its own, fed from the tree two
-levels above its leaf, so it is clocked about one buffer earlier than the registers around
-it. Clock gates stand about 200 ps earlier in the tree than their registers at SS. The
-block's timing covers this, and it asks nothing of the chip.
+The core clock's insertion delay is about 60 ps longer than in release 1.2 (364.2 / 380.2 /
+400.5 ps at SS), because the tree is balanced against the memory clock gates' branches. Each
+memory is clocked through a clock gate of its own beside its clock pin, followed by a buffer,
+and the memories' clock pins stand at 369.9 to 443.7 ps at SS. The 16 context memories'
+gates hang two tree levels above their leaves, so those memories are clocked ahead of the
+registers around them. Clock gates stand about 185 ps earlier in the tree than their last
+registers at SS. The block's timing covers this, and it asks nothing of the chip beyond
+balancing its clock against the longer insertion delay.
 
 Resets
 ------
@@ -149,16 +152,24 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off drop analysis (run release-1.2) takes the instance power of the sign-off power
-analysis at TT with the workload's activity, 267.3 mW in all. In it each ``256x256`` and
-``2048x39`` memory draws 3.0 mW and each ``256x128`` and ``256x64`` memory 1.5 mW on top of
-its Liberty power.
+The sign-off power analysis (run signoff-6) gives the block 137.3 mW at TT on the workload,
+against 267.3 mW in release 1.2. Of it, 81.0 mW is the specification's figure for the memories,
+3.0 mW for each ``256x256`` and ``2048x39`` memory and 1.5 mW for each ``256x128`` and
+``256x64`` memory, which does not depend on activity. The memories' Liberty views draw 18.7 mW,
+of which 4.6 mW is leakage, and the standard cells 37.6 mW. On the workload the memories are
+clocked in 9.7% of the cycles, since each memory's clock is gated by its access enable. The
+kit's memory views charge a full clock edge whether or not a memory is enabled, so a workload
+that accesses the memories more often, or the real memories' own figures, can move the
+memories' share well away from these. Each memory clocked in every cycle would add
+3.97 mW on these views.
+
+The sign-off drop analysis takes the instance power of that analysis.
 
 ======  ===========  =================  ==================
 rail    static drop  worst drop (mV)    limit
 ======  ===========  =================  ==================
-VDD     1.44%        10.1               3% (21 mV)
-VSS     1.36%        9.5                3% (21 mV)
+VDD     1.10%        7.7                3% (21 mV)
+VSS     1.16%        8.1                3% (21 mV)
 ======  ===========  =================  ==================
 
 The chip's drop to the bumps adds to this, so the chip budget must leave the block its 3%.
@@ -209,23 +220,25 @@ Scan
 Scan is full, with 18 chains. The layout stitches them by location after global placement
 and orders them again along the clock tree once the trees are built, so that neighbours in a
 chain mostly hang from one leaf of the tree. ``scan_en`` is shared by both domains. It drives
-the test enable of every clock gate and holds every SRAM idle. Both clocks shift at 10 ns. In
+the test enable of every clock gate, the memories' included, and holds every SRAM idle. Both clocks shift at 10 ns. In
 the functional mode ``scan_en`` must be held low.
 
 Each chain ends on a flop that is known after reset, so every ``scan_out`` is known in the
-functional mode from the end of reset on. The chains below are those of run release-1.2, after
+functional mode from the end of reset on. The chains below are those of run signoff-6, after
 the reorder along the tree, traced through the final netlist, where all 18 shift in
 simulation. A chain with an odd number of inversions gives at ``scan_out`` the complement of
 the bits shifted in.
 
-===============================  ============  ==========  ==========
-chains                           clock         flops       inversions
-===============================  ============  ==========  ==========
-0, 2 to 5, 7 to 10 and 12 to 14  ``core_clk``  1,872 each  even
-6                                ``core_clk``  1,872       odd
-1, 11 and 15                     ``core_clk``  1,871 each  odd
-16 and 17                        ``hclk``      56 each     even
-===============================  ============  ==========  ==========
+===========================================  ============  ==========  ==========
+chains                                       clock         flops       inversions
+===========================================  ============  ==========  ==========
+0, 2 to 4, 7 to 10, 12, 13 and 15            ``core_clk``  1,875 each  odd
+11 and 14                                    ``core_clk``  1,875 each  even
+5 and 6                                      ``core_clk``  1,874 each  odd
+1                                            ``core_clk``  1,874       even
+16                                           ``hclk``      57          odd
+17                                           ``hclk``      55          odd
+===========================================  ============  ==========  ==========
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
@@ -296,25 +309,34 @@ fails the check as well.
 
 The table gives the margin of each kind of arc against sign-off in ps, positive where the
 view is the more pessimistic. The figures come from ``make check_handoff`` in run
-release-1.2. The arcs from ``hresetn`` to ``core_clk`` are not compared.
+signoff-6. The arcs from ``hresetn`` to ``core_clk`` are not compared.
 
 ========================  =====  ==============  ==============  ==============
 arcs                      count  SS              TT              FF
 ========================  =====  ==============  ==============  ==============
-setup                     208    -0.2 to +0.4    -0.1 to +0.3    -0.1 to +0.2
-hold                      207    -0.4 to +0.1    -0.2 to +0.1    -0.2 to +0.1
-clock to output, late     317    -0.1 to +0.7    -0.1 to +0.5    0.0 to +0.4
-clock to output, early    317    -0.1 to +0.7    -0.1 to +0.6    -0.1 to +0.4
-through, late             2      +0.1            +0.1            +0.1
-through, early            2      0.0 to +0.1     0.0 to +0.1     0.0 to +0.1
+setup                     208    -0.1 to +0.5    -0.1 to +0.5    0.0 to +0.2
+hold                      207    -0.3 to +1.1    -0.2 to +0.1    -0.2 to +0.1
+clock to output, late     317    0.0 to +0.8     0.0 to +0.8     0.0 to +0.7
+clock to output, early    317    -0.2 to +0.8    -0.1 to +0.5    0.0 to +0.4
+through, late             2      -0.1 to 0.0     0.0 to +0.1     0.0 to +0.1
+through, early            2      +0.1            +0.1            +0.1
 ========================  =====  ==============  ==============  ==============
 
-At SS, for example, the late arc of ``pkt_data[7]`` is 613.9 ps against 613.4 ps at
-sign-off and its early arc 521.5 ps against 522.0 ps. The views of releases 1.1 and 1.2 carry
-the scaling, and those of release 1.0 lack it. As measured when the scaling was added (commit
-075cd75), release 1.0's clock-to-output arcs are up to 34 ps short late and 32 ps long early
-at SS (FF: 21 and 20 ps), and its through arcs up to 3 ps, so a chip that times release 1.0
-from its views must derate these arcs by 5% itself.
+In the same run the views fail the check against the port budgets on the hold of inputs,
+which stays open (``signoff/pending``). The check counts each input's budget from the
+view's shortest clock tree path, the arrival that a chip balancing its clock to that path
+would give. The context memories, clocked ahead of the registers, set that path about 60 ps
+before the registers' mean arrival, so 41 inputs at FF, most of them ``cell_data`` bits, and
+3 scan inputs at SS miss hold by up to 8.0 ps from it, though sign-off passes them from the
+mean arrival. A chip that balances its clock to the registers' mean insertion delay given in
+section "Clocks" meets the budgets; one that balances it to the views' shortest clock tree
+path must add up to 8 ps of hold at those inputs.
+
+The views of releases 1.1 to 1.3 carry the derate scaling, and those of release 1.0 lack it.
+As measured when the scaling was added (commit 075cd75), release 1.0's clock-to-output arcs
+are up to 34 ps short late and 32 ps long early at SS (FF: 21 and 20 ps), and its through
+arcs up to 3 ps, so a chip that times release 1.0 from its views must derate these arcs by 5%
+itself.
 
 The views also keep arcs from ``hresetn`` to ``core_clk``, from its path into the core's
 reset synchronizer. The chip must treat them as a crossing.

@@ -981,6 +981,8 @@ the leaf nets, and the 36 gates and the banks' 48 window flops add about 0.1 mW.
 on power is this estimate plus 10 mW, 147.8 mW. The estimate was made before the first
 layout, and it does not count the buffer that the tree builder puts after each gate, which
 switches only with its memory's clock, nor the deeper tree that came with the gates (below).
+Sign-off read 137.3 mW on the release layout (run signoff-6): the memories' views 18.7 mW
+and the standard cells 37.6 mW, the 36 buffers after the gates 0.11 mW of it.
 
 Each gate is held beside its memory's clock pin through global placement, 3 um outside the
 macro's halo, so that its enable logic is placed near it and the gated net stays a few um

@@ -84,3 +84,6 @@ gate-4,31919b9,ECO,15.0,0.0,7.7,,0,20604,118918,"Gate-3 routed: 3,588 hold buffe
 gate-5,31919b9,clock tree,6.4,0.0,5.8,,,20530,118709,"Tree built with the memories off their gates, ICGx4 RVT gates moved 2/1 levels (2/0: 3,180 hold buffers): tree depth of 1.2 but 2,897 hold buffers. Not taken."
 gate-6,31919b9,clock tree,-1.6,-1.6,6.6,,,20391,117511,"As gate-5 moved 3/2 levels (2/2: 2,755): 2,161 hold buffers; an ICGx4 RVT gate took 133 ps into a memory pin. Not taken."
 gate-7,31919b9,clock tree,-3.1,-3.1,6.1,,,20347,116684,"As gate-5 with ICGx5 SLVT gates moved 3/2 levels (2/1: 2,339 hold buffers): 1,160 hold buffers, but 12 of 36 moved gate clock pins at 71 to 94 ps of slew with the 2/1 scripts. Not taken."
+signoff-5,dc0af69,sign-off,13.3,,7.7,,0,20604,118918,"make signoff of release 1.3: SIGNOFF FAIL on electrical (one ECO hold buffer over its slew and capacitance limits) and on the power row left in tb/pending after the power goal passed at 137.31 mW; every own check passes."
+signoff-6,ea85bce,sign-off,13.3,,7.7,,0,20604,118918,"make signoff of release 1.3 with --record: SIGNOFF OPEN on the area goal alone (20,604 um2); power 137.31 mW, drop 1.10/1.16%, every own check passes; handoff and check_handoff on the same build."
+inputs-1,ea85bce,ECO,1.5,0.0,7.5,,0,20915,119658,"Hold at the core clock's inputs repaired from the earliest memory clock pin, on signoff-6's placement with that one settings change, not committed: the views' hold budgets pass at TT and FF, but flow setup +1.5 ps (pkt_ready), 3,660 hold buffers, and a clock to output 0.8 ps short at SS in the views. Not taken."
