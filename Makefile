@@ -286,7 +286,7 @@ clean_layout:
 OWN_DIR ?= build/$(DESIGN)/signoff_own
 OWN_DEF ?= $(LAYOUT_DIR)/4_place.def
 OWN_RUN = $(OWN_DIR)/$(basename $(notdir $(OWN_DEF)))
-OWN_PENDING = signoff/pending
+OWN_PENDING = tb/pending
 design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
 RTL_FILES = $(call design_list,files)
 MACRO_MODELS = $(wildcard tb/macros/*.sv)

@@ -400,7 +400,7 @@ record.
        +1.5 ps and left one clock to output 0.8 ps short at SS. The fix is to narrow the
        spread of the views' clock tree paths, by a smaller lead of the context memories,
        whose hold buffers must then fit under the bar.
-     - ``make check_handoff`` (fails on signoff-6); ``signoff/pending``
+     - ``make check_handoff`` (fails on signoff-6); ``tb/pending``
 
 Checked and found sound:
 

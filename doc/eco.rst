@@ -11,12 +11,14 @@ method for the next change:
 - the Makefile's section "Functional ECO" applies the patches in ``eco/`` and runs them.
 
 They last ran in run release-1.1, for ECO 1 on the routed database of release 1.0. The
-next change will run them on the routed database of release 1.2, which ``make signoff``
-rebuilds from the 1.2 release commit in ``build/pwe/layout``. It needs its patches in
+next change will run them on the routed database of release 1.3, which ``make signoff``
+rebuilds from the 1.3 release commit in ``build/pwe/layout``. It needs its patches in
 ``eco/`` and a sign-off configuration of its own with a ``[frozen]`` table whose start is
-release 1.2's final DEF; release 1.1's ``signoff/pwe_eco.toml`` (commit dd3d326) is the
-pattern. Releases 1.0 and 1.1 are rebuilt by ``make signoff`` in a checkout of their release
-commits, 0cf7abf and dd3d326.
+release 1.3's final DEF; release 1.1's ``signoff/pwe_eco.toml`` (commit dd3d326) is the
+pattern. Release 1.2 was a new layout of the same RTL, and release 1.3 changed the RTL (the
+memory clock gates) with a new layout, neither by ECO. Releases 1.0, 1.1 and 1.2 are
+rebuilt by ``make signoff`` in a checkout of their release commits, 0cf7abf, dd3d326 and
+a8b8a72.
 
 ECO 1
 -----

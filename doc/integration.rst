@@ -323,7 +323,7 @@ through, early            2      +0.1            +0.1            +0.1
 ========================  =====  ==============  ==============  ==============
 
 In the same run the views fail the check against the port budgets on the hold of inputs,
-which stays open (``signoff/pending``). The check counts each input's budget from the
+which stays open (``tb/pending``). The check counts each input's budget from the
 view's shortest clock tree path, the arrival that a chip balancing its clock to that path
 would give. The context memories, clocked ahead of the registers, set that path about 60 ps
 before the registers' mean arrival, so 41 inputs at FF, most of them ``cell_data`` bits, and

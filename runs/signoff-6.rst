@@ -187,7 +187,7 @@ short against the views' longest clock tree path, and the cell bus setup came to
 The window of an input or output between the two ends of the views' clock tree paths, 98.5 ps
 at SS against 60.8 ps in release 1.2, is what the context memories' lead and the deeper tree
 cost, and repair at the ports alone does not close it. The trial was not taken, and the
-budget failure stays open in ``signoff/pending``.
+budget failure stays open in ``tb/pending``.
 
 Not run here
 ------------

@@ -28,7 +28,7 @@ runs the sign-off command on `signoff/pwe.toml` and then the project's own check
 with its figure and cause, so release 1.3 is **not signed off**. Every own check of `make
 signoff` passes. `make handoff` builds the hand-off views from the layout, and `make
 check_handoff` **fails** on them in one part: the views' input hold against the port budgets,
-counted from the views' shortest clock tree path, misses by up to 8.0 ps (`signoff/pending`,
+counted from the views' shortest clock tree path, misses by up to 8.0 ps (`tb/pending`,
 integration notes, section "Timing views against sign-off").
 
 ## Targets and results
@@ -103,7 +103,7 @@ Open:
 
 - The hand-off views' input hold against the port budgets counted from the views' shortest
   clock tree path misses by up to 8.0 ps at FF (41 inputs) and 7.6 ps at SS (3 scan
-  inputs), so `make check_handoff` fails (`signoff/pending`). The context memories, clocked
+  inputs), so `make check_handoff` fails (`tb/pending`). The context memories, clocked
   ahead of the registers, set that path 60 ps before the registers' mean arrival, and the
   views' clock paths spread 98.5 ps at SS against 60.8 ps in release 1.2. Repairing hold at
   the inputs (run inputs-1) cost the setup goal. A chip that balances its clock to the
