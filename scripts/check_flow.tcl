@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 set stage $::env(STAGE)
-set pending_file signoff/pending
+set pending_file tb/pending
 set failures 0
 set open 0
 

@@ -7,7 +7,7 @@ set sdc $::env(HANDOFF_SDC)
 set netlist $::env(HANDOFF_NETLIST)
 set spef $::env(HANDOFF_SPEF)
 set signoff_dir $::env(SIGNOFF_TIMING)
-set pending_file signoff/pending
+set pending_file tb/pending
 set tolerance 1.0                   ;# ps
 
 # Paths at a port count from the reference register of their budget. The hand-off

@@ -67,4 +67,4 @@ foreach {kind from_to port} {input -from valid_in input -from ready_in output -t
   }
 }
 
-own_verdict $key $failures "the abstract and slow view read with the kit's views alone, every port timed" signoff/pending
+own_verdict $key $failures "the abstract and slow view read with the kit's views alone, every port timed" tb/pending
