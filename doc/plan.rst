@@ -1009,20 +1009,28 @@ link        470          404         58.1       20.6       302.5       36.5     
 queue       466 to 469   405 to 407  167.7      101.7      287.0       25.7        146.2
 ==========  ===========  ==========  =========  =========  ==========  ==========  ==========
 
-Only the bank command leaves a register straight for the gate (``bank_ce`` in
-``pwe_wxbar``); its worst enable path starts at ``init_done``. The context enables come
+A bank gate's enable is its command register's ``bank_ce`` from ``pwe_wxbar``, ORed with
+the window register and ``init_done``, and its worst path starts at ``init_done``. The context enables come
 through the engine's issue and write-back logic and the core reset, the link enable through
 the OR of the eight engines' link requests and the chain grant, the free list's through its
 grant and pop, and the queue's through the store and read logic. The link enable is the
-tightest, at 58.1 ps. Every memory's gate clock comes 52 to 66 ps before its memory's, the
+tightest, at 58.1 ps. Every memory's gate clock comes 51 to 66 ps before its memory's, the
 gate and its buffer, which the enables pay for. The bank read path's worst stage is 98.9 ps
 (bank 1, from the macro to the pair register), against 72.5 ps on release 1.2, where the
 stage from the west lower row register to the builder was the worst. That stage now has
-108.9 ps, and the macro stages range from 98.9 to 200.3 ps against 109.3 to 235.2 ps. The context loop, from the
-memory through the capture register, has 185.8 ps. Hold at the memory inputs is at least
-18.3 ps at FF after repair, in both modes. The clock-path slew is at most 52.0 ps at SS,
-on the trunk, and the moved context gates' pins read at most 54.9 ps on placement
-estimates. The drop falls with the power, since the grid and bumps are unchanged.
+108.9 ps, and the macro stages range from 98.9 to 200.3 ps against 109.3 to 235.2 ps. The
+context loop, from the memory through the capture register, has 185.8 ps. Hold at the
+memory inputs is at least 18.3 ps at FF after repair, in both modes. The clock-path slew is
+at most 52.0 ps at SS, on the trunk, and the moved context gates' pins read at most 54.9 ps
+on placement estimates. The drop falls with the power, since the grid and bumps are
+unchanged: 1.10% on VDD and 1.16% on VSS at sign-off (run signoff-6).
+
+The context memories' lead also gives the hand-off views their shortest clock tree path,
+about 60 ps before the registers' mean arrival at SS, and the views' clock paths spread
+98.5 ps against 60.8 ps in release 1.2. Counted from that shortest path, the views' input
+hold misses the port budgets by up to 8.0 ps (review finding G-6, open in ``tb/pending``).
+A smaller lead narrows the spread but brings back the hold buffers at the context memories'
+data pins (run gate-3, one level: 1,673 at the tree stage against 782).
 
 Throughput
 ----------

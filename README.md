@@ -35,7 +35,9 @@ integration notes, section "Timing views against sign-off").
 
 Every figure is that of run `signoff-6` (`runs/signoff-6.rst`), which ran `make signoff` from
 an empty build folder in the working clone at commit ea85bce, and `make handoff
-check_handoff` on the same build.
+check_handoff` on the same build. Run `release-1.3` (`runs/release-1.3.rst`) ran the same
+from a clean clone of the release commit a738ddc with `build/` on a new empty folder: it
+rebuilt the same final DEF, and sign-off's record check found every main figure as recorded.
 
 | target | specification | measured |
 |---|---|---|
@@ -96,8 +98,9 @@ Closed:
   memory gates, routing with no router violation, the ECO stage, GDS and hand-off views
   (but for the budget part below).
 - Power: 137.3 mW on the workload against the goal of 147.8 mW.
-- CI: `make check` passed from a clean clone with an empty home folder on release 1.2's
-  commits (runs ci-8 to ci-10); its run on this release is recorded after the release commit.
+- CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 15
+  minutes (run ci-12, on the release commit a738ddc). The commits after it change documents
+  and records, not the design or the flow.
 
 Open:
 
