@@ -397,9 +397,9 @@ record.
      - high
      - Open. Repairing hold at the core clock's inputs from the earliest memory clock pin
        (run inputs-1) passed the hold budgets at TT and FF but took the flow's setup to
-       +1.5 ps and left one clock to output 0.8 ps short at SS. The fix is to narrow the
-       spread of the views' clock tree paths, by a smaller lead of the context memories,
-       whose hold buffers must then fit under the bar.
+       +1.5 ps and left one clock to output 0.8 ps short at SS. A smaller lead of the
+       context memories (run gate-8, one level) passed the check but put the hold buffers
+       (4,583) and the added buffers and inverters (25,468) over their bars.
      - ``make check_handoff`` (fails on signoff-6); ``tb/pending``
 
 Checked and found sound:

@@ -1030,7 +1030,8 @@ about 60 ps before the registers' mean arrival at SS, and the views' clock paths
 98.5 ps against 60.8 ps in release 1.2. Counted from that shortest path, the views' input
 hold misses the port budgets by up to 8.0 ps (review finding G-6, open in ``tb/pending``).
 A smaller lead narrows the spread but brings back the hold buffers at the context memories'
-data pins (run gate-3, one level: 1,673 at the tree stage against 782).
+data pins: with the gates one level up (run gate-8) the check passed, but the layout took
+4,583 hold buffers, over the bar of 4,000.
 
 Throughput
 ----------

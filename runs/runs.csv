@@ -90,3 +90,5 @@ inputs-1,ea85bce,ECO,1.5,0.0,7.5,,0,20915,119658,"Hold at the core clock's input
 ci-11,29d6b2f,ECO,,,,,,,,"bash .ci/run from a clean clone with an empty home folder on the first release 1.3 commit: the function step stopped at once with SIGNOFF ERROR, two lists of open items (tb/pending and signoff/pending); the release run started on the same commit was stopped. Fixed in 20b8605."
 ci-12,a738ddc,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an empty home folder on the release 1.3 commit: 7 of 7 steps in 15 minutes (function with the memory access check 247 s, layout 384 s, early 181 s), both equivalence proofs EQUIVALENT."
 release-1.3,a738ddc,sign-off,13.3,,7.7,,0,20604,118918,"Release run from a clean clone of a738ddc: make signoff SIGNOFF OPEN on the area goal alone, record compared, final DEF identical to signoff-6, every own check passes; make handoff check_handoff fails only on the views' input hold budgets (up to 8.0 ps, tb/pending)."
+gate-8,7e00b53,ECO,12.0,0.0,7.8,,0,20731,120564,"Context memory gates one level up rather than two, on signoff-6's placement, routed, with the hand-off views: the views' budget check passes at every corner (input hold 8.7 ps at FF), but 4,583 hold buffers and 25,468 added buffers and inverters, over both bars. Not taken."
+ci-13,7e00b53,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an empty home folder on the commit of the release records: 7 of 7 steps in 14 minutes, the same flow figures as ci-12."

@@ -186,8 +186,16 @@ budgets then passed at TT and FF, but at SS ``pkt_empty[2]``'s clock to output f
 short against the views' longest clock tree path, and the cell bus setup came to 6.6 ps.
 The window of an input or output between the two ends of the views' clock tree paths, 98.5 ps
 at SS against 60.8 ps in release 1.2, is what the context memories' lead and the deeper tree
-cost, and repair at the ports alone does not close it. The trial was not taken, and the
-budget failure stays open in ``tb/pending``.
+cost, and repair at the ports alone does not close it. The trial was not taken.
+
+A second trial (run gate-8) moved the context memories' gates one level up the tree rather
+than two, on the same placement, through routing, the ECO stage and the views. The views'
+clock tree paths then spread 70.6 ps at SS (377.6 to 448.2 ps), and the budget check passed
+at every corner, with 8.7 ps of input hold at FF at worst. But the context memories' data
+pins took back their hold buffers: 4,583 hold buffers against the bar of 4,000, 25,468
+buffers and inverters added against 25,000, and 20,731 um2 of cells. The flow's setup was
++12.0 ps. So the lead that keeps the hold buffers under their bar is what breaks the views'
+budgets, and release 1.3 keeps the lead. The budget failure stays open in ``tb/pending``.
 
 Not run here
 ------------

@@ -99,8 +99,9 @@ Closed:
   (but for the budget part below).
 - Power: 137.3 mW on the workload against the goal of 147.8 mW.
 - CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 15
-  minutes (run ci-12, on the release commit a738ddc). The commits after it change documents
-  and records, not the design or the flow.
+  minutes (run ci-12, on the release commit a738ddc; run ci-13 on 7e00b53 gave the same).
+  The commits after the release commit change documents and records, not the design or the
+  flow.
 
 Open:
 
@@ -109,8 +110,9 @@ Open:
   inputs), so `make check_handoff` fails (`tb/pending`). The context memories, clocked
   ahead of the registers, set that path 60 ps before the registers' mean arrival, and the
   views' clock paths spread 98.5 ps at SS against 60.8 ps in release 1.2. Repairing hold at
-  the inputs (run inputs-1) cost the setup goal. A chip that balances its clock to the
-  registers' mean insertion delay meets the budgets.
+  the inputs (run inputs-1) cost the setup goal, and a smaller lead of the context memories
+  (run gate-8) passed the check but broke both own bars on buffers. A chip that balances its
+  clock to the registers' mean insertion delay meets the budgets.
 - Cell area 20,604 um2 against the goal of 20,000 (`tb/pending`). Flops and synthesized
   logic are 86% of it. Release 1.3 made no new attempt at area; release 1.2's attempts (runs
   area-12 to area-20) stand.
