@@ -86,9 +86,9 @@ gate-6,31919b9,clock tree,-1.6,-1.6,6.6,,,20391,117511,"As gate-5 moved 3/2 leve
 gate-7,31919b9,clock tree,-3.1,-3.1,6.1,,,20347,116684,"As gate-5 with ICGx5 SLVT gates moved 3/2 levels (2/1: 2,339 hold buffers): 1,160 hold buffers, but 12 of 36 moved gate clock pins at 71 to 94 ps of slew with the 2/1 scripts. Not taken."
 signoff-5,dc0af69,sign-off,13.3,,7.7,,0,20604,118918,"make signoff of release 1.3: SIGNOFF FAIL on electrical (one ECO hold buffer over its slew and capacitance limits) and on the power row left in tb/pending after the power goal passed at 137.31 mW; every own check passes."
 signoff-6,ea85bce,sign-off,13.3,,7.7,,0,20604,118918,"make signoff of release 1.3 with --record: SIGNOFF OPEN on the area goal alone (20,604 um2); power 137.31 mW, drop 1.10/1.16%, every own check passes; handoff and check_handoff on the same build."
-inputs-1,ea85bce,ECO,1.5,0.0,7.5,,0,20915,119658,"Hold at the core clock's inputs repaired from the earliest memory clock pin, on signoff-6's placement with that one settings change, not committed: the views' hold budgets pass at TT and FF, but flow setup +1.5 ps (pkt_ready), 3,660 hold buffers, and a clock to output 0.8 ps short at SS in the views. Not taken."
+inputs-1,ea85bce,ECO,1.5,0.0,7.5,,0,20915,119658,"Hold at the core clock's inputs repaired from the earliest memory clock pin, on signoff-6's placement with that one settings change, not committed: the views' hold budgets pass at TT and FF, but flow setup +1.5 ps (pkt_ready), 3,660 hold buffers, and a clock to output 0.8 ps short at SS in the views. Not taken; recorded in runs/signoff-6.rst, section Hand-off."
 ci-11,29d6b2f,ECO,,,,,,,,"bash .ci/run from a clean clone with an empty home folder on the first release 1.3 commit: the function step stopped at once with SIGNOFF ERROR, two lists of open items (tb/pending and signoff/pending); the release run started on the same commit was stopped. Fixed in 20b8605."
 ci-12,a738ddc,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an empty home folder on the release 1.3 commit: 7 of 7 steps in 15 minutes (function with the memory access check 247 s, layout 384 s, early 181 s), both equivalence proofs EQUIVALENT."
 release-1.3,a738ddc,sign-off,13.3,,7.7,,0,20604,118918,"Release run from a clean clone of a738ddc: make signoff SIGNOFF OPEN on the area goal alone, record compared, final DEF identical to signoff-6, every own check passes; make handoff check_handoff fails only on the views' input hold budgets (up to 8.0 ps, tb/pending)."
-gate-8,7e00b53,ECO,12.0,0.0,7.8,,0,20731,120564,"Context memory gates one level up rather than two, on signoff-6's placement, routed, with the hand-off views: the views' budget check passes at every corner (input hold 8.7 ps at FF), but 4,583 hold buffers and 25,468 added buffers and inverters, over both bars. Not taken."
+gate-8,7e00b53,ECO,12.0,0.0,7.8,,0,20731,120564,"Context memory gates one level up rather than two, on signoff-6's placement, routed, with the hand-off views: the views' budget check passes at every corner (input hold 8.7 ps at FF), but 4,583 hold buffers and 25,468 added buffers and inverters, over both bars. Not taken; recorded in runs/signoff-6.rst, section Hand-off."
 ci-13,7e00b53,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an empty home folder on the commit of the release records: 7 of 7 steps in 14 minutes, the same flow figures as ci-12."
