@@ -92,3 +92,4 @@ ci-12,a738ddc,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an emp
 release-1.3,a738ddc,sign-off,13.3,,7.7,,0,20604,118918,"Release run from a clean clone of a738ddc: make signoff SIGNOFF OPEN on the area goal alone, record compared, final DEF identical to signoff-6, every own check passes; make handoff check_handoff fails only on the views' input hold budgets (up to 8.0 ps, tb/pending)."
 gate-8,7e00b53,ECO,12.0,0.0,7.8,,0,20731,120564,"Context memory gates one level up rather than two, on signoff-6's placement, routed, with the hand-off views: the views' budget check passes at every corner (input hold 8.7 ps at FF), but 4,583 hold buffers and 25,468 added buffers and inverters, over both bars. Not taken; recorded in runs/signoff-6.rst, section Hand-off."
 ci-13,7e00b53,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an empty home folder on the commit of the release records: 7 of 7 steps in 14 minutes, the same flow figures as ci-12."
+ci-14,af0493e,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an empty home folder on the last commit before this row: 7 of 7 steps in 13 minutes, the same flow figures as ci-12."
