@@ -43,7 +43,7 @@ scan_inputs = $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl
 pdn_inputs = $(LAYOUT_DIR)/2_scan.odb flow/settings.tcl flow/pdn.tcl
 place_inputs = $(LAYOUT_DIR)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_rules.tcl flow/scan_stitch.tcl $(SDC_FILES)
 place_timing_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
-cts_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/cts.tcl flow/scan_rules.tcl flow/scan_reorder.tcl \
+cts_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/cts.tcl flow/memory_lead.tcl flow/scan_rules.tcl flow/scan_reorder.tcl \
   $(SDC_FILES)
 cts_timing_inputs = $(LAYOUT_DIR)/5_cts.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
 route_inputs = $(LAYOUT_DIR)/5_cts.odb flow/settings.tcl flow/route.tcl $(SDC_FILES)

@@ -90,6 +90,8 @@ foreach gate $moved_gates {
   }
 }
 
+source flow/memory_lead.tcl
+
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -181,6 +181,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 25               ;# ps, under the 30 ps that port registers may stray from the mean
 set memory_clock_levels {fakeram_256x128 2 fakeram7_256x256 0 fakeram7_2048x39 0 fakeram_256x64 0}  ;# tree levels that a memory's clock gate is moved up
+# How far a moved memory gate's memory may lead the registers' mean clock arrival on
+# placement estimates, in ps, early at the fast corner and late at the slow one
+# (flow/memory_lead.tcl).
+set memory_lead_limit {fast 26 slow 57}
+set memory_lead_buffer BUFx8_ASAP7_75t_SL
 set setup_margin 10                 ;# ps
 set route_least_setup_slack -50     ;# ps on global routes, below which detailed routing is not started
 set hold_margin 5                   ;# ps, flat timing at the top reads hold a few ps worse

@@ -20,6 +20,7 @@ ADDED_CLASSES = [
     "clock tree buffers",
     "clock gate copies",
     "clock gate enable buffers",
+    "memory lead buffers",
     "hold buffers",
     "setup rebuffering BUF",
     "setup rebuffering INV",
@@ -307,6 +308,8 @@ def added_class(name, master):
         return "clock gate copies"
     if name.startswith("clkgate_enable"):
         return "clock gate enable buffers"
+    if name.startswith("memory_lead"):
+        return "memory lead buffers"
     if name.startswith("hold"):
         return "hold buffers"
     if name.startswith("rebuffer"):
