@@ -184,7 +184,7 @@ set memory_clock_levels {fakeram_256x128 2 fakeram7_256x256 0 fakeram7_2048x39 0
 # How far a moved memory gate's memory may lead the registers' mean clock arrival on
 # placement estimates, in ps, early at the fast corner and late at the slow one
 # (flow/memory_lead.tcl).
-set memory_lead_limit {fast 26 slow 57}
+set memory_lead_limit {fast 27 slow 57}
 set memory_lead_buffer BUFx8_ASAP7_75t_SL
 set setup_margin 10                 ;# ps
 set route_least_setup_slack -50     ;# ps on global routes, below which detailed routing is not started
