@@ -325,7 +325,9 @@ reviewed while the layout trials ran, by simulating each case on the RTL with pr
 its own and by timing trial layouts. The findings rest on commit 31919b9's RTL and on the
 layouts of runs gate-1 and gate-4 and the scripts of run gate-7. Gate-0's failing bench
 runs, which led to the banks' write window, came before the review and are in that run's
-record.
+record. The cap on the context memories' lead, G-6's fix, was reviewed the same way on the
+layout of run lead-3, by timing it in both modes at SS and FF and running the tree stage
+again with other limits (G-7 to G-9).
 
 .. list-table::
    :header-rows: 1
@@ -395,12 +397,45 @@ record.
        clock to it launches the inputs that early, and 41 inputs at FF and 3 at SS then miss
        hold by up to 8 ps, though sign-off passes them from the mean arrival.
      - high
-     - Open. Repairing hold at the core clock's inputs from the earliest memory clock pin
-       (run inputs-1) passed the hold budgets at TT and FF but took the flow's setup to
-       +1.5 ps and left one clock to output 0.8 ps short at SS. A smaller lead of the
-       context memories (run gate-8, one level) passed the check but put the hold buffers
-       (4,583) and the added buffers and inverters (25,468) over their bars.
-     - ``make check_handoff`` (fails on signoff-6); ``tb/pending``
+     - The tree stage puts a buffer ahead of a moved gate whose memory leads the core
+       clock registers' mean arrival by more than 27 ps early at FF or 57 ps late at SS on
+       placement estimates (``flow/memory_lead.tcl``, 11 buffers, run lead-3). Repair at the
+       inputs from the earliest memory (run inputs-1) cost setup, and all context gates one
+       level up (run gate-8) broke both bars on buffers.
+     - ``make check_handoff`` (failed on signoff-6, passes on signoff-7 with 2.2 ps of
+       input hold at FF); runs/lead-1.rst
+   * - G-7
+     - The leads are judged on placement estimates, and the routed layout reads them up to
+       6.8 ps larger at FF and 10.0 ps at SS for the memories left without a buffer, against
+       a margin of 2.2 ps at FF in the views' check. On run lead-3 engine 0's state memory,
+       judged at 21.5 ps, ends at 28.3 ps and sets the views' shortest path, and at SS it
+       reads 59.2 ps against the stage's limit of 57. A memory judged just under the limit
+       with that drift would end about 4 ps earlier than that one, and the views' input
+       hold would miss by about 2 ps, as in run lead-1.
+     - medium
+     - Open. A lower limit delays more memories and brings back hold buffers at their data
+       pins. Judged on global routes, which drift as far (-5.0 to +6.2 ps on run lead-2),
+       the pins were repaired twice. ``make check_handoff`` fails on such a layout.
+     - ``make check_handoff`` in ``make signoff``'s hand-off and the release run
+   * - G-8
+     - The registers' mean in the stage took both clocks' registers, so the 112 ``hclk``
+       registers made every lead read 0.8 ps short at FF and 1.3 ps at SS. The stage uses
+       early arrivals at FF and late ones at SS, where the budgets and the clock report use
+       the midway arrival, which reads the leads another 0.8 to 3.4 ps larger.
+     - low
+     - The mean takes the core clock's registers only, and the FF limit went from 26 to 27
+       ps with it, which delays the same 11 memories (tree stage placement identical to
+       lead-3's). The early and late arrivals stay, since a session with both corners gives
+       no other, and G-7's drift is the larger error.
+     - the tree stage's log of run lead-4, whose ``5_cts.def`` is lead-3's
+   * - G-9
+     - A buffer put on a tree net moves the other memories on it by up to 1.0 ps at FF and
+       2.4 ps at SS, after they were judged. None crossed the limit on lead-3, but a limit
+       between 23.3 and 24.1 ps would have left engine 2's state memory over it.
+     - low
+     - The stage judges every moved memory again after each pass, until a pass adds no
+       buffer.
+     - the tree stage's log of run lead-4 (a second pass that adds none)
 
 Checked and found sound:
 
@@ -434,6 +469,14 @@ Checked and found sound:
   more at FF. Memory inputs have 18.3 ps of hold or more at FF in both modes. Memory clock
   pins read 23 ps of slew at most, and every gate stands within 9.2 um of its memory's clock
   pin.
+- The lead buffers on lead-3, timed on the flow's extraction. They stay on the memories'
+  clock path in scan shift, with the same arrivals as in the functional mode. Their inputs
+  read 30.0 to 45.2 ps of clock slew at SS and their outputs 15.3 ps at most, under the limit
+  of 60 ps. The 11 delayed memories have 19.7 ps of input hold or more at FF (the others
+  19.5 ps), the context loop 225.1 ps of setup or more at SS from a delayed memory, and
+  the gate enables 94.2 ps of setup and 122.4 ps of hold. Up to three buffers on one gate
+  went in cleanly, and the stage stops without writing its database where three do not
+  bring a memory under the limit.
 
 Not checked in the review: the static drop, for which no trial had a power table, the
 netlist simulations of the trials, and sign-off.

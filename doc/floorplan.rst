@@ -9,8 +9,9 @@ the specification, section "Area and outline".
 
 .. image:: images/pwe_placed.png
 
-The picture is the placed layout of release 1.3 (run signoff-6), without the supply
-straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
+The picture is the placed layout of release 1.3 (runs signoff-6 and signoff-7, whose
+placements are the same), without the supply straps. Coordinates are the lower left corner
+of an instance in die coordinates, in um.
 
 Regions
 -------
@@ -66,33 +67,33 @@ memory's read data to its pair register, and the pair, row and builder data regi
 its route (``scripts/bank_read_slack.tcl``). The locations and slacks below come from the
 run named in the table's title.
 
-.. table:: Bank placement and read slack, run signoff-6 (commit ea85bce)
+.. table:: Bank placement and read slack, run signoff-7 (commit ec014cd)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
-   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           108.9
-   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           98.9
-   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           108.9
-   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           108.9
-   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           106.6
-   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           122.3
-   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           114.7
-   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           101.6
-   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           123.3
-   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           118.4
-   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           123.0
-   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           123.0
-   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           131.8
-   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           131.8
-   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           131.6
-   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           131.8
+   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           83.4
+   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           83.4
+   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           83.4
+   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           83.4
+   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           88.5
+   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           88.5
+   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           88.5
+   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           88.5
+   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           83.5
+   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           83.5
+   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           83.5
+   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           83.5
+   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           117.5
+   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           115.0
+   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           131.5
+   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           125.3
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
 
-In that run every bank meets the read latency of five cycles, the tightest (bank 1) with
-98.9 ps, on the stage from the memory's read data to its pair register. The stage from the
-row register to the builder's data register, the tightest in release 1.2 at 72.5 ps, now has
-108.9 ps or more. The memories are clocked through their gates and a buffer each, and the
+In that run every bank meets the read latency of five cycles. The tightest are banks 0 to 3
+with 83.4 ps and banks 8 to 11 with 83.5 ps, on the stage from their half's lower row
+register to the builder's data register, as in release 1.2 (72.5 ps). The stage from a memory's read data to its pair register has
+106.8 ps or more. The memories are clocked through their gates and a buffer each, and the
 farthest banks are not the tightest, because the pair and row registers split each return.
 
 Pins

@@ -981,8 +981,10 @@ the leaf nets, and the 36 gates and the banks' 48 window flops add about 0.1 mW.
 on power is this estimate plus 10 mW, 147.8 mW. The estimate was made before the first
 layout, and it does not count the buffer that the tree builder puts after each gate, which
 switches only with its memory's clock, nor the deeper tree that came with the gates (below).
-Sign-off read 137.3 mW on the release layout (run signoff-6): the memories' views 18.7 mW
-and the standard cells 37.6 mW, the 36 buffers after the gates 0.11 mW of it.
+Sign-off read 137.3 mW on the first full layout (run signoff-6): the memories' views 18.7 mW
+and the standard cells 37.6 mW, the 36 buffers after the gates 0.11 mW of it. The release
+layout, with the buffers ahead of 11 context gates (below), reads 137.2 mW, the standard
+cells 37.5 mW (run signoff-7).
 
 Each gate is held beside its memory's clock pin through global placement, 3 um outside the
 macro's halo, so that its enable logic is placed near it and the gated net stays a few um
@@ -994,6 +996,13 @@ other ways: gates placed by their enable logic, gates hung on the ungated tree a
 built, and a tree built with the memories off their gates. Only this one kept the memories
 ahead of their registers, and it needs the fewest hold buffers, but it took the registers'
 mean insertion delay at SS from 380 to 441 ps (clock report, run gate-4).
+
+The moved gates land at different depths, and the earliest context memory gives the
+hand-off views' shortest clock tree path (below). So a context memory that leads the core
+clock registers' mean arrival by more than 27 ps early at FF or 57 ps late at SS, on the
+tree stage's placement estimates, gets a buffer ahead of its gate's clock pin, up to three.
+On the release layout 11 of the 16 got one (run signoff-7), which delays each by about
+13 ps at FF and 20 ps at SS.
 
 On run gate-4, timed by the flow at SS for setup and FF for hold, the memories and their
 gates stand as follows (late arrivals at SS, against a register mean of 441 ps):
@@ -1023,15 +1032,19 @@ context loop, from the memory through the capture register, has 185.8 ps. Hold a
 memory inputs is at least 18.3 ps at FF after repair, in both modes. The clock-path slew is
 at most 52.0 ps at SS, on the trunk, and the moved context gates' pins read at most 54.9 ps
 on placement estimates. The drop falls with the power, since the grid and bumps are
-unchanged: 1.10% on VDD and 1.16% on VSS at sign-off (run signoff-6).
+unchanged: 1.10% on VDD and 1.16% on VSS at sign-off (run signoff-6), and 1.14% and 1.19%
+on the release layout, whose clock-path slew is at most 53.0 ps at SS (run signoff-7).
 
-The context memories' lead also gives the hand-off views their shortest clock tree path,
-about 60 ps before the registers' mean arrival at SS, and the views' clock paths spread
-98.5 ps against 60.8 ps in release 1.2. Counted from that shortest path, the views' input
-hold misses the port budgets by up to 8.0 ps (review finding G-6, open in ``tb/pending``).
-A smaller lead narrows the spread but brings back the hold buffers at the context memories'
-data pins: with the gates one level up (run gate-8) the check passed, but the layout took
-4,583 hold buffers, over the bar of 4,000.
+The context memories' lead also gives the hand-off views their shortest clock tree path.
+Without the buffers above it lay about 60 ps before the registers' mean arrival at SS, the
+views' clock paths spread 98.5 ps against 60.8 ps in release 1.2, and, counted from that
+path, the views' input hold missed the port budgets by up to 8.0 ps (run signoff-6, review
+finding G-6). With them the earliest memory leads by 28.3 ps at FF on the routed layout, the
+views' paths spread 84.9 ps at SS (358.2 to 443.1 ps at a sharp edge), and the views meet the
+budgets with 2.2 ps of input hold at FF at worst (runs lead-3 and signoff-7). That margin
+is small, since the leads move by up to 7 ps at FF between the estimates and the routed
+layout (finding G-7). A smaller lead for all context memories (run gate-8) brought back the
+hold buffers at their data pins, 4,583 against the bar of 4,000.
 
 Throughput
 ----------

@@ -93,3 +93,9 @@ release-1.3,a738ddc,sign-off,13.3,,7.7,,0,20604,118918,"Release run from a clean
 gate-8,7e00b53,ECO,12.0,0.0,7.8,,0,20731,120564,"Context memory gates one level up rather than two, on signoff-6's placement, routed, with the hand-off views: the views' budget check passes at every corner (input hold 8.7 ps at FF), but 4,583 hold buffers and 25,468 added buffers and inverters, over both bars. Not taken; recorded in runs/signoff-6.rst, section Hand-off."
 ci-13,7e00b53,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an empty home folder on the commit of the release records: 7 of 7 steps in 14 minutes, the same flow figures as ci-12."
 ci-14,af0493e,ECO,15.0,0.0,7.7,,0,,,"bash .ci/run from a clean clone with an empty home folder on the last commit before this row: 7 of 7 steps in 13 minutes, the same flow figures as ci-12."
+lead-1,4a5d7d6,ECO,13.9,0.0,7.2,,0,20844,119579,"Context memories leading the registers by more than 31 ps at FF or 57 ps at SS on placement estimates get a buffer ahead of their gate (8 buffers), on signoff-6's placement, not committed: views' input hold -1.2 ps at FF, SS and TT pass; 3,886 hold buffers, 24,605 added. Not taken; runs/lead-1.rst."
+lead-2,4a5d7d6,ECO,15.8,0.0,7.5,,0,20667,119777,"As lead-1 judged on global routes in the routing stage at 28 ps (12 buffers), not committed: views' input hold -1.2 ps at FF and -2.3 ps at SS, setup -1.4 ps at SS; 4,339 hold buffers (2,074 at memory pins), 25,028 added, over both bars. Not taken; runs/lead-1.rst."
+lead-3,ec014cd,ECO,13.1,0.0,8.0,,0,20588,119388,"As lead-1 at 26 ps at FF (11 buffers), the method of commit ec014cd: the views' budget check passes at every corner (input hold 2.2 ps at FF, 5.2 ps at SS); 3,717 hold buffers, 24,379 added. Taken; runs/lead-1.rst."
+lead-4,01828ed,clock tree,,,,,,,,"Tree stage alone on signoff-6's placement with the lead cap's mean over the core clock's registers, a second judging pass and the FF limit at 27 ps: the same 11 buffers, no second-pass buffer, 5_cts.def identical to lead-3's; runs/lead-1.rst."
+signoff-7,ec014cd,sign-off,11.9,,8.0,,0,20588,119388,"make signoff of release 1.3 with the memory lead cap and --record: SIGNOFF OPEN on the area goal alone (20,588 um2); power 137.23 mW, drop 1.14/1.19%, every own check passes; make handoff check_handoff passes on the same build (views' input hold 2.2 ps at FF at worst)."
+ci-15,01828ed,ECO,13.1,0.0,8.0,,0,,,"bash .ci/run from a clean clone with an empty home folder on the commit of the memory lead cap's second form: 7 of 7 steps in 13 minutes (function 157 s, layout 379 s, early 196 s), both equivalence proofs EQUIVALENT; flow setup +13.1 ps and hold +8.0 ps, as run lead-3."

@@ -20,59 +20,60 @@ memories that charge little for an unselected cycle the saving would be far smal
 buffer bank keeps its clock for the seven cycles after each write and through the table
 clear, so that the testbench's bank model, which counts its clock edges as core cycles,
 still judges every read at its true distance. Against 1.2 the block's power at TT on the
-workload falls from 267.3 to 137.3 mW.
+workload falls from 267.3 to 137.2 mW. The context memories stay clocked ahead of their
+registers, and the tree stage delays those that lead by too much with a buffer ahead of their
+gate, so that the hand-off views meet the port budgets (`doc/plan.rst`, "Memory clock
+gates").
 
 One `make signoff` from an empty build folder synthesizes `rtl/`, lays out release 1.3,
 runs the sign-off command on `signoff/pwe.toml` and then the project's own checks. It ends in
 **SIGNOFF OPEN**: every check passes but the goal on cell area, which stands in `tb/pending`
 with its figure and cause, so release 1.3 is **not signed off**. Every own check of `make
 signoff` passes. `make handoff` builds the hand-off views from the layout, and `make
-check_handoff` **fails** on them in one part: the views' input hold against the port budgets,
-counted from the views' shortest clock tree path, misses by up to 8.0 ps (`tb/pending`,
-integration notes, section "Timing views against sign-off").
+check_handoff` passes on them.
 
 ## Targets and results
 
-Every figure is that of run `signoff-6` (`runs/signoff-6.rst`), which ran `make signoff` from
-an empty build folder in the working clone at commit ea85bce, and `make handoff
-check_handoff` on the same build. Run `release-1.3` (`runs/release-1.3.rst`) ran the same
-from a clean clone of the release commit a738ddc with `build/` on a new empty folder: it
-rebuilt the same final DEF, and sign-off's record check found every main figure as recorded.
+Every figure is that of run `signoff-7` (`runs/signoff-7.rst`), which ran `make signoff` from
+an empty build folder in the working clone at commit ec014cd, and `make handoff
+check_handoff` on the same build. Commit 01828ed changed only how the tree stage measures the
+memories' lead, and on the same placement its tree stage writes the same DEF (run lead-4).
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup at SS, 5% OCV | 678 ps, slack at least 0 | +13.3 ps |
-| hold at SS, TT and FF | slack at least 0 | +7.7 ps (FF) |
+| core clock, setup at SS, 5% OCV | 678 ps, slack at least 0 | +11.9 ps |
+| hold at SS, TT and FF | slack at least 0 | +8.0 ps (FF) |
 | fabric clock, scan shift at 10 ns | both modes, every corner | met (36 of 36 slack items) |
 | port budgets | 270, 305, 340 and 900 ps against the mean clock arrival | met (sdc and slack checks) |
-| bank read path, each bank | 5 cycles, no multicycle | worst +98.9 ps (bank 1) |
+| bank read path, each bank | 5 cycles, no multicycle | worst +83.4 ps (banks 0 to 3) |
 | throughput | at most 4.0 core cycles a cell | 4.000 |
-| static IR drop from the bumps | 3% a rail | VDD 1.10%, VSS 1.16% |
-| clock-path slew, every tree pin | 60 ps, each corner and mode | 52.0, 47.7 and 45.7 ps at SS, TT and FF, both modes |
-| SLVT share | at most 28% of cells | 17.6% |
-| starting utilization | 56% | 56.0% (59.5% as routed) |
+| static IR drop from the bumps | 3% a rail | VDD 1.14%, VSS 1.19% |
+| clock-path slew, every tree pin | 60 ps, each corner and mode | 53.0, 46.1 and 44.7 ps at SS, TT and FF, both modes |
+| SLVT share | at most 28% of cells | 15.7% |
+| starting utilization | 56% | 56.0% (59.4% as routed) |
 | outline | about 1.7:1, long edge south, fixed at RTL freeze | 529.362 x 313.470 um die, 165,939 um2 (goal at most 165,940) |
-| cells | about 85,000 | 93,140 synthesized, 118,918 routed |
+| cells | about 85,000 | 93,140 synthesized, 119,388 routed |
 | router violations | none | 0 |
 | DRC | no class beyond a stock block's | pass |
 | LVS | clean | pass |
 | scan | full scan, 18 chains | all 18 shift; every `scan_out` known after reset |
-| hand-off views | read alone by an integration tool, no correction at the chip | abstract, Liberty at three corners with every arc no better than sign-off by more than 0.5 ps, and both modes' SDC pass; **the views' input hold against the budgets from their shortest clock tree path misses by up to 8.0 ps (41 inputs at FF, 3 at SS), open** |
+| hand-off views | read alone by an integration tool, no correction at the chip | abstract, Liberty at three corners with every arc no better than sign-off by more than 0.5 ps and within the port budgets from either end of the views' clock tree paths (least 2.2 ps, input hold at FF), and both modes' SDC pass |
 
 The release's own targets, beside release 1.2's figures (run release-1.2):
 
 | target | bar or goal | release 1.2 | release 1.3 |
 |---|---|---|---|
-| power at TT, workload (sign-off goal) | at most 147.8 mW, the plan's estimate plus 10 | 267.3 mW | 137.3 mW |
-| cell area (sign-off goal) | at most 20,000 um2 | 20,576 um2 | **20,604 um2, open** |
-| setup at SS (sign-off goal) | at least +10 ps | +14.5 ps | +13.3 ps |
-| hold at every corner and mode | at least 0 | +7.9 ps | +7.7 ps |
-| hold buffers (own check) | at most 4,000 | 3,981 | 3,588 |
-| buffers and inverters added by the layout (own check) | at most 25,000 | 24,337 | 24,169 |
+| power at TT, workload (sign-off goal) | at most 147.8 mW, the plan's estimate plus 10 | 267.3 mW | 137.2 mW |
+| cell area (sign-off goal) | at most 20,000 um2 | 20,576 um2 | **20,588 um2, open** |
+| setup at SS (sign-off goal) | at least +10 ps | +14.5 ps | +11.9 ps |
+| hold at every corner and mode | at least 0 | +7.9 ps | +8.0 ps |
+| hold buffers (own check) | at most 4,000 | 3,981 | 3,717 |
+| buffers and inverters added by the layout (own check) | at most 25,000 | 24,337 | 24,379 |
 | memories' views on the workload | none | 148.1 mW | 18.7 mW |
 | memories clocked, share of cycles (access-1) | none | 100% | 9.66% (accessed 6.57%) |
-| core clock insertion at SS, clock report | none | 364 to 401 ps, mean 380 | 426 to 458 ps, mean 441 |
+| core clock insertion at SS, clock report | none | 364 to 401 ps, mean 380 | 423 to 455 ps, mean 439 |
 | clock gates ahead of their registers at SS | none | 49.0 ps mean | 47.1 ps mean |
+| hand-off views' clock tree paths, core clock at SS | none | 334.5 to 395.3 ps | 358.2 to 443.1 ps |
 
 ## Status
 
@@ -95,32 +96,22 @@ Closed:
 - Synthesis proved equal to the RTL, and the routed netlist to the synthesized one.
 - Floorplan, grid fed from the plan's bumps, scan (16 core and 2 fabric chains, ordered
   along the clock tree, each ending on a flop known after reset), clock trees with the
-  memory gates, routing with no router violation, the ECO stage, GDS and hand-off views
-  (but for the budget part below).
-- Power: 137.3 mW on the workload against the goal of 147.8 mW.
-- CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 15
-  minutes (run ci-12, on the release commit a738ddc; run ci-13 on 7e00b53 gave the same).
-  The commits after the release commit change documents and records, not the design or the
-  flow.
+  memory gates, routing with no router violation, the ECO stage, GDS and hand-off views,
+  which meet the port budgets (`make check_handoff`).
+- Power: 137.2 mW on the workload against the goal of 147.8 mW.
+- CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 13
+  minutes (run ci-15, on commit 01828ed, the last that changes the design or the flow).
 
 Open:
 
-- The hand-off views' input hold against the port budgets counted from the views' shortest
-  clock tree path misses by up to 8.0 ps at FF (41 inputs) and 7.6 ps at SS (3 scan
-  inputs), so `make check_handoff` fails (`tb/pending`). The context memories, clocked
-  ahead of the registers, set that path 60 ps before the registers' mean arrival, and the
-  views' clock paths spread 98.5 ps at SS against 60.8 ps in release 1.2. Repairing hold at
-  the inputs (run inputs-1) cost the setup goal, and a smaller lead of the context memories
-  (run gate-8) passed the check but broke both own bars on buffers. A chip that balances its
-  clock to the registers' mean insertion delay meets the budgets.
-- Cell area 20,604 um2 against the goal of 20,000 (`tb/pending`). Flops and synthesized
-  logic are 86% of it. Release 1.3 made no new attempt at area; release 1.2's attempts (runs
+- Cell area 20,588 um2 against the goal of 20,000 (`tb/pending`). Flops and synthesized
+  logic are 85% of it. Release 1.3 made no new attempt at area; release 1.2's attempts (runs
   area-12 to area-20) stand.
 
 Known weaknesses:
 
 - The tree builder balances the tree against the memory gates' branches, each a gate and a
-  buffer, so the registers' mean insertion delay at SS is 441 ps against 380 ps in
+  buffer, so the registers' mean insertion delay at SS is 439 ps against 380 ps in
   release 1.2, and the chip's clock must be balanced against that (integration notes,
   section "Clocks"). Trees built with the memories off their gates kept 1.2's depth but
   needed two to three times the hold buffers (runs gate-5 to gate-7).
@@ -132,7 +123,13 @@ Known weaknesses:
 - The context memories are clocked ahead of their registers by moving their gates two tree
   levels up after the tree is built. The tree stage checks the moved gates' clock slew, which
   read 54.9 ps on placement estimates against its stop at 55 ps.
-- The hold buffer count has 412 to spare against its bar of 4,000.
+- The views meet the input hold budgets at FF by 2.2 ps. The tree stage judges the context
+  memories' lead on placement estimates, and the routed layout reads it up to 7 ps larger
+  at FF, most for the memories it leaves without a buffer (review finding G-7). A layout
+  whose estimates drift further fails `make check_handoff` again, which is the check that
+  shows it.
+- The 11 buffers ahead of the context gates switch in every cycle (0.12 mW).
+- The hold buffer count has 283 to spare against its bar of 4,000.
 - The flow repairs hold to 5 ps at register ends, and sign-off reads +7.7 ps at FF. Flat
   timing of a chip read hold inside a block a few ps worse than the block alone, so the
   margin left for that is small.
