@@ -399,9 +399,9 @@ again with other limits (G-7 to G-9).
      - high
      - The tree stage puts a buffer ahead of a moved gate whose memory leads the core
        clock registers' mean arrival by more than 27 ps early at FF or 57 ps late at SS on
-       placement estimates (``flow/memory_lead.tcl``, 11 buffers, run lead-3). Repair at the
-       inputs from the earliest memory (run inputs-1) cost setup, and all context gates one
-       level up (run gate-8) broke both bars on buffers.
+       placement estimates (``flow/memory_lead.tcl``, 11 buffers, runs lead-3 and lead-4).
+       Repair at the inputs from the earliest memory (run inputs-1) cost setup, and all
+       context gates one level up (run gate-8) broke both bars on buffers.
      - ``make check_handoff`` (failed on signoff-6, passes on signoff-7 with 2.2 ps of
        input hold at FF); runs/lead-1.rst
    * - G-7

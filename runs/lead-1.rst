@@ -50,10 +50,10 @@ were broken. Its views also missed setup at SS on ``cell_data[107]`` by 1.4 ps. 
 
 Lead-3 goes back to the tree stage, ahead of its hold repair, with the limit at FF lowered
 from 31 to 26 ps for the estimates' drift. It delayed 11 memories. On the routed layout the
-largest lead at FF is 28.2 ps (engine 0's state memory), against 33.6 in lead-1 and 42.4 in
-signoff-6, and the views' clock tree paths run from 252.1 to 309.7 ps at FF and 358.2 to
-443.1 ps at SS (signoff-6: 243.4 to 312.9 and 347.9 to 446.4). The budget check passes at
-every corner::
+largest lead at FF, measured as the stage measured it, is 28.2 ps (engine 0's state memory),
+against 33.6 in lead-1 (signoff-6: 44.6 ps at the midway arrival), and the views' clock tree
+paths run from 252.1 to 309.7 ps at FF and 358.2 to 443.1 ps at SS (signoff-6: 243.4 to
+312.9 and 347.9 to 446.4). The budget check passes at every corner::
 
     PASS pwe_slow_budgets: 1051 arcs judged, least margins: setup 13.2 ps (cell_data[39] setup),
       hold 5.2 ps (pkt_ready hold), clock_to_out 19.2 ps (pkt_valid clock_to_out), ...
@@ -76,6 +76,6 @@ none, and its ``5_cts.def`` is lead-3's, so the later stages give lead-3's layou
 
 The margins are small: 2.2 ps of input hold at FF. The memories left without a buffer drift
 most from the estimates to the routed layout, up to 6.8 ps at FF and 10.0 ps at SS on
-lead-3, and engine 0's state memory, judged at 21.5 ps, sets the views' shortest path at
-28.3 ps. A layout whose estimates drift further can fail the check again (review finding
-G-7, open), and ``make check_handoff`` is what shows it.
+lead-3, and engine 0's state memory, judged at 21.5 ps, sets the views' shortest path 28.3
+ps ahead of the core clock registers' mean. A layout whose estimates drift further can fail
+the check again (review finding G-7, open), and ``make check_handoff`` is what shows it.

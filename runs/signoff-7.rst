@@ -55,7 +55,39 @@ clock gates ahead of registers, SS (ps)        47.1 mean,       47.1 mean,
 mutants, all and control                       29/30, 20/20     29/30, 20/20
 =============================================  ===============  ===============
 
-The lead buffers stand ahead of their gates, so they switch in every cycle, 0.12 mW in all.
+Sign-off's power at TT on the workload by class, the standard cells from
+``scripts/layout_cells.py`` on sign-off's instance table:
+
+==================================  ===========  ===========
+class                               signoff-6    signoff-7
+                                    (mW)         (mW)
+==================================  ===========  ===========
+context memories (16), views        6.90         6.90
+bank memories (16), views           8.90         8.90
+free list and link (2), views       2.25         2.25
+queue memories (2), views           0.66         0.66
+memories, the specification's       81.00        81.00
+figure
+flops                               13.00        12.83
+clock tree buffers                  12.53        12.52
+clock gate copies and enable        1.01         1.01
+buffers
+clock gates of the netlist          0.21         0.21
+memory clock gates                  0.05         0.05
+memory lead buffers                 none         0.12
+synthesized logic                   4.46         4.39
+port buffers                        0.21         0.21
+hold buffers                        0.17         0.18
+setup rebuffering                   3.11         3.17
+electrical repair                   2.65         2.62
+rebuilt logic                       0.19         0.22
+block                               137.31       137.23
+==================================  ===========  ===========
+
+The memories' clock pins toggle as on signoff-6 (``make memory_toggles``: context static
+6.51%, context state 8.34%, banks 10.61%, free list 24.68%, link 24.80% and queue 4.90% of
+the cycles, against 6.52, 8.35, 10.64, 24.75, 25.98 and 3.81% counted in run access-1). The
+lead buffers stand ahead of their gates, so they switch in every cycle.
 The setup goal kept 1.9 ps of its margin, and the worst bank read moved to the stage from
 the lower row registers to the builder's data register, where release 1.2 had it. The gate
 lead comes from ``scripts/scan_links.tcl`` at SS, which also found 27,550 of 30,091 chain

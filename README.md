@@ -38,6 +38,9 @@ Every figure is that of run `signoff-7` (`runs/signoff-7.rst`), which ran `make 
 an empty build folder in the working clone at commit ec014cd, and `make handoff
 check_handoff` on the same build. Commit 01828ed changed only how the tree stage measures the
 memories' lead, and on the same placement its tree stage writes the same DEF (run lead-4).
+Run `release-1.3-2` (`runs/release-1.3-2.rst`) ran the same from a clean clone of the release
+commit 9bb2390 with `build/` on a new empty folder: it rebuilt the same final DEF, sign-off's
+record check found every main figure as recorded, and `make check_handoff` passed.
 
 | target | specification | measured |
 |---|---|---|
@@ -203,6 +206,8 @@ one of its inputs changes.
 
 Releases 1.0, 1.1 and 1.2 are rebuilt by `make signoff` in a checkout of their release
 commits, 0cf7abf, dd3d326 and a8b8a72, with `build/` on an empty folder; their records are
-`runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`.
+`runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`. Release 1.3's
+release commit is 9bb2390 (`runs/release-1.3-2.rst`); the earlier release 1.3 commit a738ddc,
+whose views fail the budget check, is recorded in `runs/release-1.3.rst`.
 
 The test command, which CI runs, is `make check`.
