@@ -20,19 +20,19 @@ layouts by construction. Hold buffers and buffers and inverters added are
 ``scripts/layout_cells.py``'s counts against the bars of 4,000 and 25,000; setup and hold
 are the flow's final figures at SS and FF. The leads are early arrivals at FF.
 
-=========  ==============================  =======  =========  =========  =======  ======  ======  ========
-run        where the leads are judged      buffers  views' FF  views' SS  hold     added   setup   cells
-                                                    input hold input hold buffers  bufs    hold    um2
-=========  ==============================  =======  =========  =========  =======  ======  ======  ========
-signoff-6  no cap                          0        -8.0       -7.6       3,588    24,169  +15.0   20,604
-                                                                                           +7.7
-lead-1     tree stage, placement           8        -1.2       +16.3      3,886    24,605  +13.9   20,844
-           estimates, FF 31 / SS 57 ps                                                     +7.2
-lead-2     routing stage, global routes,   12       -1.2       -2.3       4,339    25,028  +15.8   20,667
-           FF 28 / SS 57 ps                                                                +7.5
-lead-3     tree stage, placement           11       +2.2       +5.2       3,717    24,379  +13.1   20,588
-           estimates, FF 26 / SS 57 ps                                                     +8.0
-=========  ==============================  =======  =========  =========  =======  ======  ======  ========
+=========  ==============================  =======  ==========  ==========  =======  ======  ======  ========
+run        where the leads are judged      buffers  views' FF   views' SS   hold     added   setup   cells
+                                                    input hold  input hold  buffers  bufs    hold    um2
+=========  ==============================  =======  ==========  ==========  =======  ======  ======  ========
+signoff-6  no cap                          0        -8.0        -7.6        3,588    24,169  +15.0   20,604
+                                                                                             +7.7
+lead-1     tree stage, placement           8        -1.2        +16.3       3,886    24,605  +13.9   20,844
+           estimates, FF 31 / SS 57 ps                                                       +7.2
+lead-2     routing stage, global routes,   12       -1.2        -2.3        4,339    25,028  +15.8   20,667
+           FF 28 / SS 57 ps                                                                  +7.5
+lead-3     tree stage, placement           11       +2.2        +5.2        3,717    24,379  +13.1   20,588
+           estimates, FF 26 / SS 57 ps                                                       +8.0
+=========  ==============================  =======  ==========  ==========  =======  ======  ======  ========
 
 Lead-1 delayed 8 of the 16 context memories by one BUFx8 each, about 13 ps at FF and 13 to
 25 ps at SS. The views' shortest path at FF moved from 243.4 to 249.2 ps, and SS and TT
