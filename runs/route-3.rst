@@ -6,16 +6,16 @@ edge short of tracks and 10 edges one track over the held-back capacity, detaile
 took 58 s on eight threads (4.9 GB) and ended with no router violation, and the ECO stage
 found nothing to repair.
 
-=====================================  ===========  ==============
-Figure                                 global route after extraction
-=====================================  ===========  ==============
-Setup WNS, clocks, slow corner         -27.8 ps     +6.1 ps
-Setup TNS, slow corner                 -117.2 ps    0
-Hold WNS, fast corner                  +10.0 ps     +5.7 ps
-Router violations                                   0
-Cell area (no taps or fillers)                      21,877 um2
-Cells                                               137,629
-=====================================  ===========  ==============
+=====================================  ============  ================
+Figure                                 global route  after extraction
+=====================================  ============  ================
+Setup WNS, clocks, slow corner         -27.8 ps      +6.1 ps
+Setup TNS, slow corner                 -117.2 ps     0
+Hold WNS, fast corner                  +10.0 ps      +5.7 ps
+Router violations                                    0
+Cell area (no taps or fillers)                       21,877 um2
+Cells                                                137,629
+=====================================  ============  ================
 
 The clock report found the core clock's insertion delay at 365 to 406 ps at the slow
 corner, and the macros at 377 to 393 ps among the registers. The register clock pins'

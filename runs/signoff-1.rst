@@ -6,24 +6,24 @@ signoff/pwe.toml -j 8``, on the layout of run route-6 (commit 4c2685e, eight eng
 It took 52 minutes and at most about 24 GB. The verdict was SIGNOFF FAIL, with 22 checks
 passed and 7 failed.
 
-======================  =========  ==========================================================
-check                   verdict    figure or first line
-======================  =========  ==========================================================
-slack, corners          pass       36 of 36 items; setup +1.9 ps, hold +7.0 ps at sign-off
-clocks, sdc,            pass       16, 21, 19 and 3 items
+========================  =========  ==========================================================
+check                     verdict    figure or first line
+========================  =========  ==========================================================
+slack, corners            pass       36 of 36 items; setup +1.9 ps, hold +7.0 ps at sign-off
+clocks, sdc,              pass       16, 21, 19 and 3 items
 constrained, exceptions
-lvs, routing            pass       metal and vias traced to every pin; no router marker
-rtl, structure          pass       final netlist against the RTL
-bench, coverage,        pass       cycles per cell 4.0; coverage 99.5% of lines
+lvs, routing              pass       metal and vias traced to every pin; no router marker
+rtl, structure            pass       final netlist against the RTL
+bench, coverage,          pass       cycles per cell 4.0; coverage 99.5% of lines
 mutants
-power                   pass       268.6 mW at TT from the workload
-crossings               fail       two shift-mode entries for the resets match nothing
-electrical              fail       10 ports meet logic with no buffer between
-gatesim, equiv          fail       against a four-engine synthesized netlist (see below)
-ir                      fail       VDD 3.75% (at most 3), 26.3 mV at a clock leaf buffer
-drc                     fail       M4.S.2 (1,384) and M4.W.5 (14), all on macro pin edges
-record                  error      no row in runs/signoff.csv yet
-======================  =========  ==========================================================
+power                     pass       268.6 mW at TT from the workload
+crossings                 fail       two shift-mode entries for the resets match nothing
+electrical                fail       10 ports meet logic with no buffer between
+gatesim, equiv            fail       against a four-engine synthesized netlist (see below)
+ir                        fail       VDD 3.75% (at most 3), 26.3 mV at a clock leaf buffer
+drc                       fail       M4.S.2 (1,384) and M4.W.5 (14), all on macro pin edges
+record                    error      no row in runs/signoff.csv yet
+========================  =========  ==========================================================
 
 Diagnosis and fixes:
 
