@@ -103,7 +103,8 @@ Closed:
   which meet the port budgets (`make check_handoff`).
 - Power: 137.2 mW on the workload against the goal of 147.8 mW.
 - CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 13
-  minutes (run ci-15, on commit 01828ed, the last that changes the design or the flow).
+  minutes (run ci-15 on commit 01828ed, the last that changes the design or the flow, and
+  run ci-16 on d9056c4, after the release run's record).
 
 Open:
 
