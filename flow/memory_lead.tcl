@@ -30,21 +30,14 @@ set register_late [expr {$late_sum / $count}]
 puts [format "registers' mean clock arrival: %.1f ps early at FF, %.1f ps late at SS, %d registers" \
   $register_early $register_late $count]
 
-set moved {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [dict get $memory_clock_levels [$master getName]] > 0} {
-    lappend moved [$inst getName]
-  }
-}
-
 # A buffer on a tree net also delays the other memories on it, so every moved memory is
 # judged again after each pass.
 set dbu [$block getDbUnitsPerMicron]
 set buffers [dict create]
 for {set pass 1} {true} {incr pass} {
   set added 0
-  foreach memory $moved {
+  foreach gate $moved_gates {
+    set memory [regsub {u_clock_gate\.u_icg$} $gate u_macro]
     set clock_pin [get_pins $memory/clk]
     set fast_lead [expr {$register_early - [get_property $clock_pin arrival_min_rise]}]
     set slow_lead [expr {$register_late - [get_property $clock_pin arrival_max_rise]}]
@@ -57,7 +50,6 @@ for {set pass 1} {true} {incr pass} {
     if {$placed == 3} {
       error "$memory leads the registers by [format %.1f/%.1f $fast_lead $slow_lead] ps with three buffers"
     }
-    set gate [regsub {u_macro$} $memory u_clock_gate.u_icg]
     set location [lmap v [[$block findInst $gate] getLocation] {expr {double($v) / $dbu}}]
     insert_buffer -buffer_cell $memory_lead_buffer -load_pins [get_pins $gate/CLK] \
       -location $location -buffer_name memory_lead -net_name memory_lead
