@@ -1,4 +1,4 @@
-Lead-1 to lead-4: a cap on the context memories' clock lead
+Lead-1 to lead-5: a cap on the context memories' clock lead
 ============================================================
 
 Run signoff-6 left the hand-off views' input hold short of the port budgets by up to 8.0 ps
@@ -72,7 +72,10 @@ a buffer moves the other memories on its tree net by up to 1.0 ps after they wer
 Lead-4 ran the tree stage alone on the same placement with the mean over the core clock's
 registers, every moved memory judged again after each pass, and the FF limit at 27 ps for the
 shifted mean. It delayed the same 11 memories, by one buffer each, the second pass added
-none, and its ``5_cts.def`` is lead-3's, so the later stages give lead-3's layout.
+none, and its ``5_cts.def`` is lead-3's, so the later stages give lead-3's layout. Lead-5
+ran the tree stage again after the cap was made to walk the stage's own list of moved gates
+instead of rebuilding it from the settings (commit cc6e854), and its ``5_cts.def`` is again
+lead-3's.
 
 The margins are small: 2.2 ps of input hold at FF. The memories left without a buffer drift
 most from the estimates to the routed layout, up to 6.8 ps at FF and 10.0 ps at SS on

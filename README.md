@@ -36,8 +36,9 @@ check_handoff` passes on them.
 
 Every figure is that of run `signoff-7` (`runs/signoff-7.rst`), which ran `make signoff` from
 an empty build folder in the working clone at commit ec014cd, and `make handoff
-check_handoff` on the same build. Commit 01828ed changed only how the tree stage measures the
-memories' lead, and on the same placement its tree stage writes the same DEF (run lead-4).
+check_handoff` on the same build. Commits 01828ed and cc6e854 changed only how the tree stage
+measures the memories' lead and finds the moved gates, and on the same placement its tree
+stage writes the same DEF (runs lead-4 and lead-5).
 Run `release-1.3-2` (`runs/release-1.3-2.rst`) ran the same from a clean clone of the release
 commit 9bb2390 with `build/` on a new empty folder: it rebuilt the same final DEF, sign-off's
 record check found every main figure as recorded, and `make check_handoff` passed.
@@ -103,8 +104,8 @@ Closed:
   which meet the port budgets (`make check_handoff`).
 - Power: 137.2 mW on the workload against the goal of 147.8 mW.
 - CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 13
-  minutes (run ci-15 on commit 01828ed, the last that changes the design or the flow, and
-  run ci-16 on d9056c4, after the release run's record).
+  minutes (run ci-15 on commit 01828ed, run ci-16 on d9056c4, after the release run's
+  record, and run ci-17 on cc6e854's records commit, after the last change to the flow).
 
 Open:
 
