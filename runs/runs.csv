@@ -102,3 +102,4 @@ ci-15,01828ed,ECO,13.1,0.0,8.0,,0,,,"bash .ci/run from a clean clone with an emp
 release-1.3-2,9bb2390,sign-off,11.9,,8.0,,0,20588,119388,"Release run from a clean clone of 9bb2390: make signoff SIGNOFF OPEN on the area goal alone, record compared, final DEF and synthesized netlist identical to signoff-7, every own check passes (64 minutes); make handoff check_handoff passes every part, the views' budgets included (21 minutes)."
 ci-16,d9056c4,ECO,13.1,0.0,8.0,,0,,,"bash .ci/run from a clean clone with an empty home folder on the commit of the release run's record: 7 of 7 steps in 13 minutes, the same flow figures as ci-15, both equivalence proofs EQUIVALENT."
 lead-5,cc6e854,clock tree,,,,,,,,"Tree stage alone on signoff-6's placement after the lead cap was made to walk the stage's own list of moved gates: 11 buffers, no second-pass buffer, 5_cts.def identical to lead-3's; runs/lead-1.rst."
+ci-17,8d07c74,ECO,13.1,0.0,8.0,,0,,,"bash .ci/run from a clean clone with an empty home folder after the lead cap took the tree stage's list of moved gates: 7 of 7 steps in 15 minutes, the same flow figures as ci-15, both equivalence proofs EQUIVALENT."

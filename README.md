@@ -104,8 +104,8 @@ Closed:
   which meet the port budgets (`make check_handoff`).
 - Power: 137.2 mW on the workload against the goal of 147.8 mW.
 - CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 13
-  minutes (run ci-15 on commit 01828ed, run ci-16 on d9056c4, after the release run's
-  record, and run ci-17 on cc6e854's records commit, after the last change to the flow).
+  to 15 minutes (run ci-15 on commit 01828ed, run ci-16 on d9056c4, after the release run's
+  record, and run ci-17 on 8d07c74, after the last change to the flow in cc6e854).
 
 Open:
 
