@@ -41,11 +41,13 @@ if {$golden eq ""} {
 }
 
 # CANDIDATE
-# A copy of the netlist without the scan_out port, whose drivers stay on a plain wire.
+# A copy of the netlist without the scan_out port, whose drivers stay on a plain wire, and
+# without the layout's spare cells, which drive nothing.
 proc copy_without_scan_out {netlist copy_name} {
   set source [open $netlist]
   set text [read $source]
   close $source
+  regsub -all -line {^\s*\w+\s+spare_\w+\s*\((?:[^;]|\n)*?\);\n} $text {} text
   set header_end [string first ";" $text]
   set header [string range $text 0 $header_end]
   regsub {,\s*scan_out\s*\)} $header ")" header

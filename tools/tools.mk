@@ -81,7 +81,7 @@ simulate_netlist = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top $(1) $
 BENCH_DIR ?= build/pwe/bench
 BENCH_ROOT ?= .
 BENCH_LIST = $(BENCH_DIR)/files.f
-BENCH_MODELS = $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_ROOT)/tb/pwe_probes.sv
+BENCH_MODELS = $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv)) $(BENCH_ROOT)/tb/pwe_probes.sv
 BENCH_INFO = $(or $(PYTHON),python3) scripts/bench_files.py
 BENCH_SIM = $(SIMULATOR) sim -f $(BENCH_LIST) --top $(shell $(BENCH_INFO) top $(DESIGN_JSON)) \
   --timescale $(shell $(BENCH_INFO) timescale $(DESIGN_JSON)) --threads $(THREADS)
