@@ -290,6 +290,7 @@ OWN_PENDING = tb/pending
 design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))')
 RTL_FILES = $(call design_list,files)
 MACRO_MODELS = $(wildcard tb/macros/*.sv)
+RTL_CELL_MODELS = $(sort $(wildcard tb/cells/*.sv))
 MACRO_LEFS = $(foreach macro,$(call design_list,macros),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101,\
@@ -310,9 +311,9 @@ $(OWN_RUN)/scan_shift_sim.log: $(OWN_RUN)/pwe_sim.v $(OWN_RUN)/scan_shift.args t
 scan_shift: $(OWN_RUN)/scan_chains.txt $(OWN_RUN)/scan_shift_sim.log
 	tclsh scripts/scan_shift.tcl $^ $(OWN_PENDING) | tee $(OWN_RUN)/scan_shift.log
 
-$(OWN_DIR)/x_after_reset_rtl.log: $(DESIGN_JSON) $(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) tb/scan/pwe_reset_x_tb.sv
+$(OWN_DIR)/x_after_reset_rtl.log: $(DESIGN_JSON) $(RTL_FILES) $(RTL_CELL_MODELS) $(MACRO_MODELS) tb/scan/pwe_reset_x_tb.sv
 	mkdir -p $(OWN_DIR)
-	$(call simulate,pwe_reset_x_tb,tb/cells/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(RTL_FILES) \
+	$(call simulate,pwe_reset_x_tb,$(RTL_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
 	  tb/scan/pwe_reset_x_tb.sv) $(call keep_log,$@)
 
 $(OWN_RUN)/x_after_reset_netlist.log: $(OWN_RUN)/pwe_sim.v tb/scan/pwe_reset_x_tb.sv $(MACRO_MODELS)
@@ -321,6 +322,44 @@ $(OWN_RUN)/x_after_reset_netlist.log: $(OWN_RUN)/pwe_sim.v tb/scan/pwe_reset_x_t
 
 x_after_reset: $(OWN_DIR)/x_after_reset_rtl.log $(OWN_RUN)/x_after_reset_netlist.log
 	tclsh scripts/x_after_reset.tcl rtl=$(word 1,$^) netlist=$(word 2,$^) $(OWN_PENDING) | tee $(OWN_RUN)/x_after_reset.log
+
+# BANK SLOT WATCH
+# The bank model on a gated clock, with a slot read 7 core cycles after its second row's
+# write, one read 8 cycles after, and a run without the core clock period. The run at 7 must
+# fail on that read alone, and the other two must end without an error.
+BANK_WATCH_DIR ?= build/$(DESIGN)/bank_watch
+BANK_WATCH_FILES = tb/macros/fakeram7_256x256.sv tb/watch/pwe_bank_watch_tb.sv
+BANK_WATCH_ERROR = read 7 cycles after its slot was written
+BANK_WATCH_NO_PERIOD = no core clock period
+
+# The simulator exits 1 on the run at 7, so each run's exit code is kept beside its log.
+bank_watch_run = $(call simulate,pwe_bank_watch_tb,$(BANK_WATCH_FILES)) $(2) \
+  > $(BANK_WATCH_DIR)/$(1).log 2>&1; echo $$? > $(BANK_WATCH_DIR)/$(1).exit
+
+.PHONY: bank_watch
+
+bank_watch:
+	mkdir -p $(BANK_WATCH_DIR)
+	$(call bank_watch_run,distance_7,+period_ns=0.678 +distance=7)
+	$(call bank_watch_run,distance_8,+period_ns=0.678 +distance=8)
+	$(call bank_watch_run,no_period,+distance=7)
+	@cd $(BANK_WATCH_DIR); failed=0; \
+	fail() { echo "FAIL bank_watch: $$1"; failed=1; }; \
+	for run in distance_7:7 distance_8:8 no_period:7; do \
+	  name=$${run%:*}; distance=$${run#*:}; \
+	  grep -q '^WATCH END' $$name.log || fail "$$name.log has no end line"; \
+	  grep -q "^WATCH slot 1 row 2 read $$distance core cycles" $$name.log || fail "$$name.log has no read at $$distance cycles"; \
+	done; \
+	grep -q "$(BANK_WATCH_ERROR)" distance_7.log || fail "the read 7 cycles after the write passed"; \
+	[ "$$(cat distance_7.exit)" != 0 ] || fail "the run at 7 cycles exited 0"; \
+	[ "$$(grep -i error distance_7.log | grep -vc "$(BANK_WATCH_ERROR)")" = 0 ] || fail "the run at 7 cycles has another error"; \
+	for name in distance_8 no_period; do \
+	  [ "$$(cat $$name.exit)" = 0 ] || fail "$$name exited $$(cat $$name.exit)"; \
+	  [ "$$(grep -ci error $$name.log)" = 0 ] || fail "$$name.log has an error"; \
+	done; \
+	[ "$$(grep -c "$(BANK_WATCH_NO_PERIOD)" no_period.log)" = 1 ] || fail "no_period.log does not say once that it has no period"; \
+	[ "$$(grep -c "$(BANK_WATCH_NO_PERIOD)" distance_8.log)" = 0 ] || fail "distance_8.log says it has no period"; \
+	[ $$failed = 0 ] && echo "PASS bank_watch: read at 7 cycles failed, at 8 passed, no period said once"
 
 # Access and clock cycles of each memory over the bench's workload run, from counters bound
 # into the memory wrappers, and the clock pin power of the macros that follows from them.
@@ -528,10 +567,11 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Testbench, coverage and mutants under the sign-off command, and the memories' clocked
-# cycles against their accesses
+# Testbench, coverage and mutants under the sign-off command, the bank model's slot watch,
+# and the memories' clocked cycles against their accesses
 ci_function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
+	$(MAKE) --no-print-directory bank_watch
 	$(MAKE) --no-print-directory memory_access
 
 ci_synthesis: synth equiv-synth

@@ -259,7 +259,6 @@ module pwe #(
       .clk       (core_clk),
       .rst       (core_rst),
       .test_en   (scan_en),
-      .init_done (init_done),
       .ce        (bank_ce[bank]),
       .we        (bank_we[bank]),
       .addr      (bank_addr[bank]),

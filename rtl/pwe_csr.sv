@@ -389,6 +389,19 @@ module pwe_csr #(
     ctx_wdata <= {staging[0], staging[1], staging[2], access_wdata};
   end
 
+  // REVISION
+  // Each bit of the revision comes from a tie cell of its own, so that a change in the metal
+  // layers alone can give a new revision.
+  logic [31:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_revision
+    pwe_tie #(
+      .VALUE (ID_VALUE[bit_index])
+    ) u_revision_tie (
+      .value (revision[bit_index])
+    );
+  end
+
   // READ DATA
   logic [31:0]  register_rdata;
   logic [127:0] context_record;
@@ -397,7 +410,7 @@ module pwe_csr #(
   logic         read_clk;
 
   always_comb begin
-    register_rdata = {32{id_hit}} & ID_VALUE;
+    register_rdata = {32{id_hit}} & revision;
     register_rdata = register_rdata | {31'd0, status_hit & init_done};
     register_rdata = register_rdata | ({32{free_slots_hit}} & {20'd0, free_count});
     register_rdata = register_rdata | ({32{clp1_limit_hit}} & {20'd0, clp1_limit});

@@ -2,7 +2,6 @@
 module pwe_sram_256x256 (
   input  logic         clk,
   input  logic         test_en,
-  input  logic         clock_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0] addr,
@@ -17,11 +16,10 @@ module pwe_sram_256x256 (
   assign enable = ce & ~test_en;
 
   // The macro's view charges each clock edge, access or not, so the clock runs only in
-  // cycles that clock_en marks, each access among them. The gate opens in scan shift,
-  // where ce_in holds the macro idle.
+  // cycles with an access. The gate opens in scan shift, where ce_in holds the macro idle.
   pwe_clock_gate u_clock_gate (
     .clk     (clk),
-    .en      (clock_en),
+    .en      (ce),
     .test_en (test_en),
     .gclk    (gated_clk)
   );

@@ -1,9 +1,14 @@
 // Behavioural model of the fakeram7_256x256 macro: registered read, read before write.
 package fakeram7_256x256_watch;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // Least core cycles from the write of a slot's second row to a read of the slot
   localparam int WRITE_TO_READ = 8;
 
+  longint period_ps = 0;                // core clock period from +period_ns, 0 without it
+  bit     period_read = 0;
   longint writes = 0;
   longint reads = 0;
   bit     reported = 0;
@@ -18,6 +23,9 @@ module fakeram7_256x256 (
   input  logic [255:0] wd_in,
   output logic [255:0] rd_out
 );
+
+  timeunit 1ns;
+  timeprecision 1ps;
 
   import fakeram7_256x256_watch::*;
 
@@ -37,13 +45,14 @@ module fakeram7_256x256 (
 
   // SLOT WATCH
   // The macro serves only the cell buffer banks, where slot s is rows 2s and 2s + 1 and the
-  // engine writes row 0 before row 1. The pins are judged from cycle 64 on, because the bank
-  // commands are undefined until the power-on reset has acted, and the table clear that
-  // follows it keeps every cell out of the buffer for 256 cycles.
+  // engine writes row 0 before row 1. The bank's clock runs only in its access cycles, so the
+  // watch takes the core cycle of each edge from the time and the bench's +period_ns. The pins
+  // are judged from core cycle 64 on, because the bank commands are undefined until the
+  // power-on reset has acted, and the table clear that follows it keeps every cell out of the
+  // buffer for 256 cycles.
   localparam int SETTLE = 64;
 
-  longint     cycle = 0;
-  longint     written_at[128];           // cycle of the slot's last row write
+  longint     written_at[128];           // core cycle of the slot's last row write
   logic [1:0] rows_written[128];
 
   initial begin
@@ -53,10 +62,29 @@ module fakeram7_256x256 (
     end
   end
 
+  initial begin
+    real period_ns;
+    if (!period_read) begin
+      period_read = 1;
+      if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 0.0) begin
+        period_ps = longint'(period_ns * 1000.0);
+      end else begin
+        $display("cell buffer banks: no core clock period (+period_ns), no read is judged");
+      end
+    end
+  end
+
+  // The edge's core cycle is rounded in whole picoseconds, because the core edges fall on
+  // half periods, where a real quotient of time and period rounds down at some edges and up
+  // at others. The time is held in a real first, since Verilator takes $realtime as whole
+  // nanoseconds inside an arithmetic expression.
   always @(posedge clk) begin
     int slot;
+    real now;
+    longint cycle;
     longint distance;
-    cycle++;
+    now = $realtime;
+    cycle = period_ps > 0 ? (longint'(now * 1000.0) + period_ps / 2) / period_ps : 0;
     slot = int'(addr_in[7:1]);
     if (cycle > SETTLE && ce_in === 1'b1) begin
       if (we_in === 1'b1) begin
