@@ -42,12 +42,44 @@ if {$golden eq ""} {
 
 # CANDIDATE
 # A copy of the netlist without the scan_out port, whose drivers stay on a plain wire, and
-# without the layout's spare cells, which drive nothing.
+# without the layout's idle spare cells: those whose outputs are open, and the tie cells
+# that hold only those. A spare that a patch put to use stays and is compared.
+proc drop_idle_spares {text} {
+  set blocks [regexp -all -inline -indices -line {^\s*\w+\s+spare_\w+\s*\((?:[^;]|\n)*?\);\n} $text]
+  set idle {}
+  set ties {}
+  foreach block $blocks {
+    set body [string range $text {*}$block]
+    set outputs [regexp -all -inline {\.(?:Y|QN)\(\s*([^()\s]+)\s*\)} $body]
+    if {[regexp {\.(?:H|L)\(\s*([^()\s]+)\s*\)} $body -> tie_net]} {
+      lappend ties $block $tie_net
+    } elseif {[llength $outputs] == 0} {
+      lappend idle $block
+    }
+  }
+  foreach {block tie_net} $ties {
+    set readers [regexp -all "\\(\\s*[regsub -all {\W} $tie_net {\\&}]\\s*\\)" $text]
+    foreach other $idle {
+      incr readers -[regexp -all "\\(\\s*[regsub -all {\W} $tie_net {\\&}]\\s*\\)" [string range $text {*}$other]]
+    }
+    if {$readers == 1} {
+      lappend idle $block
+    }
+  }
+  set kept {}
+  set start 0
+  foreach block [lsort -integer -index 0 $idle] {
+    append kept [string range $text $start [expr {[lindex $block 0] - 1}]]
+    set start [expr {[lindex $block 1] + 1}]
+  }
+  append kept [string range $text $start end]
+  return $kept
+}
+
 proc copy_without_scan_out {netlist copy_name} {
   set source [open $netlist]
-  set text [read $source]
+  set text [drop_idle_spares [read $source]]
   close $source
-  regsub -all -line {^\s*\w+\s+spare_\w+\s*\((?:[^;]|\n)*?\);\n} $text {} text
   set header_end [string first ";" $text]
   set header [string range $text 0 $header_end]
   regsub {,\s*scan_out\s*\)} $header ")" header
