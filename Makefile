@@ -20,12 +20,13 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export NETLIST SDC_FUNC LAYOUT_DIR HANDOFF_DIR
 
-.PHONY: floorplan scan pdn place cts route eco final handoff_views clock_report bank_read_slack \
+.PHONY: floorplan scan pdn spares place cts route eco final handoff_views clock_report bank_read_slack \
   pins bumps ir_estimate image congestion_image check_floorplan check_flow check_views early clean_layout FORCE
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan: $(LAYOUT_DIR)/2_scan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
+spares: $(LAYOUT_DIR)/4_spares.odb
 place: $(LAYOUT_DIR)/4_place.odb $(REPORTS)/4_place_timing_summary.rpt
 cts: $(LAYOUT_DIR)/5_cts.odb $(REPORTS)/5_cts_timing_summary.rpt
 route: $(LAYOUT_DIR)/6_route.odb $(REPORTS)/6_route_timing_summary.rpt
@@ -41,7 +42,9 @@ bank_read_slack: $(REPORTS)/bank_read_slack.rpt
 floorplan_inputs = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pins.csv
 scan_inputs = $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl
 pdn_inputs = $(LAYOUT_DIR)/2_scan.odb flow/settings.tcl flow/pdn.tcl
-place_inputs = $(LAYOUT_DIR)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_rules.tcl flow/scan_stitch.tcl $(SDC_FILES)
+global_inputs = $(LAYOUT_DIR)/3_pdn.odb flow/settings.tcl flow/global_place.tcl $(SDC_FILES)
+spares_inputs = $(LAYOUT_DIR)/4_global.odb flow/settings.tcl flow/spares.tcl
+place_inputs = $(LAYOUT_DIR)/4_spares.odb flow/settings.tcl flow/place.tcl flow/scan_rules.tcl flow/scan_stitch.tcl $(SDC_FILES)
 place_timing_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
 cts_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/cts.tcl flow/memory_lead.tcl flow/scan_rules.tcl flow/scan_reorder.tcl \
   $(SDC_FILES)
@@ -73,6 +76,13 @@ $(LAYOUT_DIR)/2_scan.odb: $(STAMPS)/scan.md5
 
 $(LAYOUT_DIR)/3_pdn.odb: $(STAMPS)/pdn.md5
 	$(call run,pdn,3_pdn)
+
+$(LAYOUT_DIR)/4_global.odb: $(STAMPS)/global.md5
+	$(call run,global_place,4_global)
+
+$(LAYOUT_DIR)/4_spares.odb: $(STAMPS)/spares.md5
+	$(call run,spares,4_spares)
+	@head -2 $(REPORTS)/4_spares.rpt
 
 $(LAYOUT_DIR)/4_place.odb: $(STAMPS)/place.md5
 	$(call run,place,4_place)
@@ -256,11 +266,11 @@ ir_estimate: $(LAYOUT_DIR)/final.odb
 # after the clock tree.
 FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/final.def
 
-check_floorplan: $(FLOORPLAN_CHECK_DEF)
+check_floorplan: $(FLOORPLAN_CHECK_DEF) $(LAYOUT_DIR)/4_spares.def
 	status=0; \
-	for def in $^; do \
+	for def in $(FLOORPLAN_CHECK_DEF); do \
 	  echo "$$def:"; \
-	  CHECK_DEF=$$def $(ROUTER) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$$(basename $$def .def).log 2>&1 || status=1; \
+	  CHECK_DEF=$$def SPARES_DEF=$(LAYOUT_DIR)/4_spares.def $(ROUTER) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$$(basename $$def .def).log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|ERROR)' $(LOGS)/check_floorplan_$$(basename $$def .def).log || status=1; \
 	done; \
 	exit $$status

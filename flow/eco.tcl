@@ -62,11 +62,45 @@ proc violations {} {
     capacitance [expr {max([lindex $free 3], [lindex $low 3])}]
 }
 
+# CLOCK SLEW
+# The tree is built to 55 ps on placement estimates, and a trunk can read over the clock
+# path limit once routed, which repair_design leaves alone. A tree buffer or clock gate
+# whose net reaches a pin over eco_clock_slew takes the next larger size (run spares-2,
+# 63.1 ps at SS into clkbuf_3_0__f__036417_).
+proc clock_resizes {} {
+  set tree_buffers [concat $::clock_buffers [list $::clock_root_buffer]]
+  set resizes {}
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {[regexp {^ICGx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+      set output GCLK
+      set larger [expr {$size < 5 ? "ICGx[expr {$size + 1}]_ASAP7_75t_$vt" : ""}]
+    } elseif {[lsearch -exact $tree_buffers $master] >= 0
+        && [regexp {^(clkbuf_|memory_clock|memory_lead)} [get_name $inst]]} {
+      set output Y
+      set larger [lindex $tree_buffers [expr {[lsearch -exact $tree_buffers $master] + 1}]]
+    } else {
+      continue
+    }
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_name $inst]/$output]] -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew > $::eco_clock_slew && $larger ne ""} {
+      puts [format "%s: %.1f ps at its loads" [get_name $inst] $slew]
+      lappend resizes $inst $larger
+    }
+  }
+  return $resizes
+}
+
 set before [violations]
 puts "Before the ECO: $before"
+set clock_resizes [clock_resizes]
 set needed [expr {[dict get $before setup] < $eco_setup_margin
   || [dict get $before hold] < $eco_hold_margin
-  || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
+  || [dict get $before slew] > 0 || [dict get $before capacitance] > 0
+  || [llength $clock_resizes] > 0}]
 
 # REPAIR
 # The repair aims past zero by what the flow's extraction reads better than sign-off's.
@@ -75,6 +109,12 @@ set needed [expr {[dict get $before setup] < $eco_setup_margin
 if {$needed} {
   remove_fillers
   global_route -start_incremental
+
+  foreach {inst larger} $clock_resizes {
+    puts "[get_name $inst]: from [get_property $inst ref_name] to $larger"
+    replace_cell $inst $larger
+  }
+
   repair_design
   foreach low {0 1} {
     scan_enable_low $low

@@ -53,6 +53,9 @@ proc subtree_places {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[string match ${::spare_prefix}* [$inst getName]]} {
+      continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend places {*}[$inst getLocation]
     } else {
@@ -120,6 +123,9 @@ proc walk_tree {net x y} {
       continue
     }
     set inst [$iterm getInst]
+    if {[string match ${::spare_prefix}* [$inst getName]]} {
+      continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend flops [list $inst {*}[$inst getLocation]]
       continue
@@ -166,7 +172,7 @@ proc walk_tree {net x y} {
 
 set scan_flop_count 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
     incr scan_flop_count
   }
 }

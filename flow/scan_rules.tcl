@@ -167,6 +167,9 @@ proc simulate_reset {} {
   set flop_list {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match ${::spare_prefix}* [$inst getName]]} {
+      continue
+    }
     if {[string match SDFH* $master]} {
       set pins {}
       foreach pin {D SE SI QN} {

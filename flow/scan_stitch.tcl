@@ -31,7 +31,7 @@ proc clock_port {net} {
 
 set domain_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]

@@ -134,6 +134,34 @@ set sync_first_stage {*sync*first*}  ;# never the last flop of a chain
 
 # PLACEMENT
 set place_density $core_utilization
+
+# SPARE CELLS
+# A cluster's cells stand side by side in one row, in this order, with every input on the
+# cluster's tie-low cell and every output open. The tree stage moves the flop's clock to
+# the nearest leaf of spare_clock's tree.
+set spare_prefix spare_
+set spare_clock core_clk
+set spare_cells {
+  tie_low  TIELOx1_ASAP7_75t_R
+  inv_0    INVx2_ASAP7_75t_R
+  inv_1    INVx2_ASAP7_75t_R
+  buf      BUFx4f_ASAP7_75t_R
+  nand_0   NAND2x1_ASAP7_75t_R
+  nand_1   NAND2x1_ASAP7_75t_R
+  nor_0    NOR2x1_ASAP7_75t_R
+  nor_1    NOR2x1_ASAP7_75t_R
+  aoi      AOI21x1_ASAP7_75t_R
+  oai      OAI21x1_ASAP7_75t_R
+  xor      XOR2x1_ASAP7_75t_R
+  flop     SDFHx1_ASAP7_75t_R
+  tie_high TIEHIx1_ASAP7_75t_R
+}
+set spare_reach 50                  ;# um, from any cell to the centre of its nearest cluster
+set spare_cover 45                  ;# um, the reach the stage places for, since cells move after it
+set spare_patch_reach 100           ;# um
+set spare_patch_clusters 2          ;# clusters within the patch reach, 20 gates and 2 flops
+set revision_ties {*g_revision*u_revision_tie*}
+
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # From the tree on, scan flops and clock gates may be resized, but not to the DC clock
 # gates, whose enable setup (114 ps against 64 ps) cost an enable path from pkt_ready 30 ps.
@@ -181,6 +209,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 25               ;# ps, under the 30 ps that port registers may stray from the mean
 set memory_clock_levels {fakeram_256x128 2 fakeram7_256x256 0 fakeram7_2048x39 0 fakeram_256x64 0}  ;# tree levels that a memory's clock gate is moved up
+set memory_clock_buffer BUFx16f_ASAP7_75t_SL  ;# shared by the moved gates of one engine
+set memory_group_reach 30           ;# um between gates that share a buffer
 # How far a moved memory gate's memory may lead the registers' mean clock arrival on
 # placement estimates, in ps, early at the fast corner and late at the slow one
 # (flow/memory_lead.tcl).
@@ -202,3 +232,4 @@ set hold_margin 5                   ;# ps, flat timing at the top reads hold a f
 # area (run area-18).
 set eco_setup_margin 12             ;# ps
 set eco_hold_margin 5               ;# ps
+set eco_clock_slew 57               ;# ps at SS, clock pins, against the SDC's 60
