@@ -222,6 +222,8 @@ image: $(LAYOUT_DIR)/4_place.def
 	IMAGE_DEF=$< IMAGE=doc/images/$(DESIGN)_placed.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || (tail -20 $(LOGS)/image.log; exit 1)
 
+$(LAYOUT_DIR)/4_spares.def: $(LAYOUT_DIR)/4_spares.odb
+
 $(LAYOUT_DIR)/4_place.def: $(LAYOUT_DIR)/4_place.odb
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.odb
@@ -265,12 +267,13 @@ ir_estimate: $(LAYOUT_DIR)/final.odb
 # The placed design and the final one are both checked, since the chains are ordered again
 # after the clock tree.
 FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/final.def
+SPARES_DEF ?= $(LAYOUT_DIR)/4_spares.def
 
-check_floorplan: $(FLOORPLAN_CHECK_DEF) $(LAYOUT_DIR)/4_spares.def
+check_floorplan: $(FLOORPLAN_CHECK_DEF) $(SPARES_DEF)
 	status=0; \
 	for def in $(FLOORPLAN_CHECK_DEF); do \
 	  echo "$$def:"; \
-	  CHECK_DEF=$$def SPARES_DEF=$(LAYOUT_DIR)/4_spares.def $(ROUTER) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$$(basename $$def .def).log 2>&1 || status=1; \
+	  CHECK_DEF=$$def SPARES_DEF=$(SPARES_DEF) $(ROUTER) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$$(basename $$def .def).log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|ERROR)' $(LOGS)/check_floorplan_$$(basename $$def .def).log || status=1; \
 	done; \
 	exit $$status
@@ -491,7 +494,7 @@ eco_own:
 	$(ECO_MAKE) -k OWN_DIR=$(ECO_OWN_DIR) OWN_DEF=$(ECO_LAYOUT)/final.def DESIGN_JSON=$(ECO_DESIGN) \
 	  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) FLOORPLAN_CHECK_DEF=$(ECO_LAYOUT)/final.def \
 	  FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/4_place.def \
-	  check_floorplan clock_report bank_read_slack scan_shift x_after_reset signoff_figures
+	  SPARES_DEF=$(LAYOUT_DIR)/4_spares.def check_floorplan clock_report bank_read_slack scan_shift x_after_reset signoff_figures
 
 # The hand-off views come from the final layout, and its constraints are checked against
 # the last sign-off run.

@@ -42,6 +42,8 @@ set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set function_cells {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -54,6 +56,11 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    } elseif {![string match TAPCELL* [$master getName]]} {
+      lappend function_cells $inst
+    }
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -298,10 +305,16 @@ proc clock_port {net} {
   return $port
 }
 
+# Spare flops stay off the chains.
 set flops 0
+set spare_flops 0
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr flops
+    }
   }
 }
 # The next stage of a chain is found through the buffers and inverters that repair put on
@@ -344,7 +357,355 @@ foreach {port count} $scan_chains {
   }
 }
 verdict scan_chains [expr {$stitched == $flops && [llength $chain_faults] == 0}] \
-  "$chain chains hold $stitched of $flops scan flops; [lrange $chain_faults 0 3]"
+  "$chain chains hold $stitched of $flops scan flops, $spare_flops spare flops left out; [lrange $chain_faults 0 3]"
+
+# SPARE CELLS
+set spare_masters {
+  inv_0 INVx2_ASAP7_75t_R inv_1 INVx2_ASAP7_75t_R buf BUFx4f_ASAP7_75t_R
+  nand_0 NAND2x1_ASAP7_75t_R nand_1 NAND2x1_ASAP7_75t_R nor_0 NOR2x1_ASAP7_75t_R nor_1 NOR2x1_ASAP7_75t_R
+  aoi AOI21x1_ASAP7_75t_R oai OAI21x1_ASAP7_75t_R xor XOR2x1_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R tie_high TIEHIx1_ASAP7_75t_R tie_low TIELOx1_ASAP7_75t_R
+}
+set tie_values {TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 0}
+
+proc connected_outputs {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+    }
+  }
+  return $found
+}
+
+# Clusters by number, open spare ties and connected spare outputs
+set clusters {}
+set revision_spares 0
+set spare_ties {}
+set spare_faults {}
+set driven {}
+foreach inst $spares {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^spare_(\d{2,})_(\w+)$} $name -> number role] && [dict exists $spare_masters $role]} {
+    dict set clusters $number $role $inst
+    if {$master ne [dict get $spare_masters $role]} {
+      lappend spare_faults "$name is $master"
+    }
+    if {$role ne "tie_low"} {
+      set driven [concat $driven [connected_outputs $inst]]
+    }
+  } elseif {[regexp {^spare_revision_\d\d$} $name] && [dict exists $tie_values $master]} {
+    incr revision_spares
+    set driven [concat $driven [connected_outputs $inst]]
+  } else {
+    lappend spare_faults "$name ($master) is no spare of a cluster or a revision bit"
+  }
+  if {[dict exists $tie_values $master] && [llength [connected_outputs $inst]] == 0} {
+    lappend spare_ties [list $inst [dict get $tie_values $master]]
+  }
+}
+
+# Each cluster holds the whole mix, every input on its own tie-low net and nothing else on it.
+# The tree stage moves a spare flop's clock pin to the clock net of the nearest register,
+# gated or not, so that pin may also be on a net of a clock port.
+set clock_port_names [dict keys $scan_chains]
+set clocked_spares 0
+dict for {number members} $clusters {
+  set missing {}
+  foreach role [dict keys $spare_masters] {
+    if {![dict exists $members $role]} {
+      lappend missing $role
+    }
+  }
+  if {[llength $missing] > 0} {
+    lappend spare_faults "cluster $number lacks $missing"
+  }
+  set net NULL
+  if {[dict exists $members tie_low]} {
+    set net [[[dict get $members tie_low] findITerm L] getNet]
+  }
+  if {$net eq "NULL"} {
+    lappend spare_faults "cluster $number has no tie-low net"
+  } elseif {[$net getName] ne "spare_${number}_low"} {
+    lappend spare_faults "spare_${number}_tie_low drives [$net getName]"
+  }
+  dict for {role inst} $members {
+    foreach iterm [$inst getITerms] {
+      if {$role eq "flop" && [[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"
+          && [$iterm getNet] ne $net && [clock_port [$iterm getNet]] in $clock_port_names} {
+        incr clocked_spares
+        continue
+      }
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$iterm getNet] ne $net)} {
+        set held [expr {[$iterm getNet] eq "NULL" ? "nothing" : [[$iterm getNet] getName]}]
+        lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] on $held"
+      }
+    }
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![string match spare_${number}_* [[$iterm getInst] getName]]} {
+        lappend spare_faults "[$net getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend spare_faults "[$net getName] reaches port [$bterm getName]"
+    }
+  }
+}
+set spare_faults [concat $spare_faults $driven]
+verdict spare_clusters [expr {[dict size $clusters] > 0 && [llength $spare_faults] == 0}] \
+  "[dict size $clusters] clusters of [dict size $spare_masters] roles hold\
+[expr {[llength $spares] - $revision_spares}] cells, $revision_spares spare revision ties,\
+$clocked_spares spare flops on a clock, [llength $driven] spare outputs connected,\
+[llength $spare_faults] faults [lrange $spare_faults 0 3]"
+
+# Cluster centres, each the mean of its cells' centres, and the gates and flops it offers
+set spare_gate_roles {inv_0 inv_1 buf nand_0 nand_1 nor_0 nor_1 aoi oai xor}
+set centres {}
+dict for {number members} $clusters {
+  set x 0.0
+  set y 0.0
+  set gates 0
+  set cluster_flops 0
+  dict for {role inst} $members {
+    set x [expr {$x + [centre_x $inst]}]
+    set y [expr {$y + [centre_y $inst]}]
+    if {$role in $spare_gate_roles} {
+      incr gates
+    } elseif {$role eq "flop"} {
+      incr cluster_flops
+    }
+  }
+  set count [dict size $members]
+  lappend centres [list $number [expr {$x / $count}] [expr {$y / $count}] $gates $cluster_flops]
+}
+
+# Reach and patch of every cell of the function
+set reach_limit 50.0
+set patch_radius 100.0
+set patch_gates 20
+set patch_flops 2
+set worst_reach 0.0
+set beyond {}
+set least_gates ""
+set least_flops ""
+set short 0
+foreach inst $function_cells {
+  set x [centre_x $inst]
+  set y [centre_y $inst]
+  set nearest Inf
+  set gates 0
+  set patch 0
+  foreach centre $centres {
+    lassign $centre number cluster_x cluster_y cluster_gates cluster_flops
+    set distance [expr {hypot($x - $cluster_x, $y - $cluster_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+    if {$distance <= $patch_radius} {
+      incr gates $cluster_gates
+      incr patch $cluster_flops
+    }
+  }
+  if {$nearest > $worst_reach} {
+    set worst_reach $nearest
+  }
+  if {$nearest > $reach_limit} {
+    lappend beyond [list [$inst getName] $nearest]
+  }
+  if {$least_gates eq "" || $gates < [lindex $least_gates 0]} {
+    set least_gates [list $gates [$inst getName]]
+  }
+  if {$least_flops eq "" || $patch < [lindex $least_flops 0]} {
+    set least_flops [list $patch [$inst getName]]
+  }
+  if {$gates < $patch_gates || $patch < $patch_flops} {
+    incr short
+  }
+}
+set named [lmap item [lrange [lsort -real -decreasing -index 1 $beyond] 0 2] {
+  format "%s at %.1f um" {*}$item
+}]
+verdict spare_reach [expr {[llength $centres] > 0 && [llength $function_cells] > 0 && [llength $beyond] == 0}] \
+  [format "%d cells of the function, nearest cluster centre %.1f um at worst (limit %.0f um), %d beyond%s" \
+    [llength $function_cells] $worst_reach $reach_limit [llength $beyond] \
+    [expr {[llength $named] ? ": [join $named {, }]" : ""}]]
+verdict spare_patch [expr {[llength $centres] > 0 && [llength $function_cells] > 0 && $short == 0}] \
+  [format "within %.0f um of every cell of the function at least %s gates (at %s) and %s flops (at %s),\
+limit %d and %d, %d cells short" $patch_radius [lindex $least_gates 0] [lindex $least_gates 1] \
+    [lindex $least_flops 0] [lindex $least_flops 1] $patch_gates $patch_flops $short]
+
+# SPARES AGAINST THE SPARE STAGE
+# The spare stage's DEF is read as text, since the router holds one design at a time.
+set def_orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set def_status {FIRM FIXED LOCKED FIXED PLACED PLACED SUGGESTED PLACED COVER COVER NONE UNPLACED}
+
+proc spare_reference {file_name} {
+  set file [open $file_name]
+  set units ""
+  set expected ""
+  set ended 0
+  set count 0
+  set number 0
+  set found {}
+  while {[gets $file line] >= 0} {
+    incr number
+    if {$expected eq ""} {
+      regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> units
+      regexp {^\s*COMPONENTS\s+(\d+)\s*;} $line -> expected
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS\M} $line]} {
+      set ended 1
+      break
+    }
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)\s+(.*;)\s*$} $line -> name master rest]} {
+      close $file
+      error "$file_name:$number: cannot parse [string range [string trim $line] 0 79]"
+    }
+    incr count
+    if {![string match spare_* $name]} {
+      continue
+    }
+    if {![regexp {\+\s+(FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N|S|E|W|FN|FS|FE|FW)\s*[+;]} \
+          $rest -> status x y orient]} {
+      close $file
+      error "$file_name:$number: no placement in [string range [string trim $line] 0 79]"
+    }
+    dict set found $name [list $master $x $y $orient $status]
+  }
+  close $file
+  if {$units eq "" || $expected eq "" || !$ended} {
+    error "$file_name has no UNITS, COMPONENTS or END COMPONENTS"
+  }
+  if {$count != $expected} {
+    error "$file_name: COMPONENTS says $expected, $count read"
+  }
+  if {[dict size $found] == 0} {
+    error "$file_name places no spare"
+  }
+  list $units $found
+}
+
+set spare_stage_def [expr {[info exists ::env(SPARES_DEF)] ? $::env(SPARES_DEF) : ""}]
+if {$spare_stage_def eq ""} {
+  verdict spares_unchanged 0 "SPARES_DEF is not set"
+} elseif {[catch {spare_reference $spare_stage_def} reference]} {
+  verdict spares_unchanged 0 "spare stage DEF unreadable: $reference"
+} else {
+  lassign $reference units reference
+  set scale [expr {double($dbu) / $units}]
+  set changes {}
+  dict for {name placement} $reference {
+    lassign $placement master x y orient status
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend changes "$name removed"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend changes "$name $master now [[$inst getMaster] getName]"
+    }
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != round($x * $scale) || $now_y != round($y * $scale)} {
+      lappend changes "$name moved from ( $x $y ) to ( $now_x $now_y )"
+    }
+    set now_orient [dict get $def_orients [$inst getOrient]]
+    set now_status [dict get $def_status [$inst getPlacementStatus]]
+    if {$now_orient ne $orient || $now_status ne $status} {
+      lappend changes "$name $status $orient now $now_status $now_orient"
+    }
+  }
+  foreach inst $spares {
+    if {![dict exists $reference [$inst getName]]} {
+      lappend changes "[$inst getName] not placed by the spare stage"
+    }
+  }
+  verdict spares_unchanged [expr {[llength $changes] == 0}] \
+    "[dict size $reference] spares in $spare_stage_def, [llength $spares] here, [llength $changes] changed\
+[lrange $changes 0 4]"
+}
+
+# REVISION TIES
+# Each bit's tie alone drives a net that reaches a load, and the bit's own spare tie of the
+# other value, its output open, stands beside it so that a metal change can swap the bit.
+set revision_limit 20.0
+set revision_bits {}
+foreach inst $function_cells {
+  set name [$inst getName]
+  if {[regexp {g_revision\\?\[(\d+)\\?\]} $name -> bit] && [string match *u_revision_tie* $name]} {
+    dict lappend revision_bits $bit $inst
+  }
+}
+set revision_faults {}
+set revision 0
+set worst_spare 0.0
+set bit_nets {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set ties [expr {[dict exists $revision_bits $bit] ? [dict get $revision_bits $bit] : {}}]
+  if {[llength $ties] != 1} {
+    lappend revision_faults "bit $bit has [llength $ties] ties"
+    continue
+  }
+  set tie [lindex $ties 0]
+  set master [[$tie getMaster] getName]
+  if {![dict exists $tie_values $master]} {
+    lappend revision_faults "bit $bit tie [$tie getName] is $master"
+    continue
+  }
+  set value [dict get $tie_values $master]
+  set revision [expr {$revision | ($value << $bit)}]
+  set net [[$tie findITerm [expr {$value ? "H" : "L"}]] getNet]
+  if {$net eq "NULL"} {
+    lappend revision_faults "bit $bit tie drives no net"
+    continue
+  }
+  dict lappend bit_nets [$net getName] $bit
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr drivers [$iterm isOutputSignal]
+    incr loads [$iterm isInputSignal]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || $loads == 0} {
+    lappend revision_faults "bit $bit net [$net getName] has $drivers drivers and $loads loads"
+  }
+  set spare_name [format spare_revision_%02d $bit]
+  set spare [lsearch -inline -exact -index 0 $spare_ties [$block findInst $spare_name]]
+  if {$spare eq "" || [lindex $spare 1] == $value} {
+    lappend revision_faults "bit $bit has no open $spare_name of the other value"
+    continue
+  }
+  set spare [lindex $spare 0]
+  set distance [expr {hypot([centre_x $spare] - [centre_x $tie], [centre_y $spare] - [centre_y $tie])}]
+  set worst_spare [expr {max($worst_spare, $distance)}]
+  if {$distance > $revision_limit} {
+    lappend revision_faults [format "bit %d %s at %.1f um" $bit $spare_name $distance]
+  }
+}
+dict for {net bits} $bit_nets {
+  if {[llength $bits] > 1} {
+    lappend revision_faults "bits $bits share net $net"
+  }
+}
+foreach bit [dict keys $revision_bits] {
+  if {$bit > 31} {
+    lappend revision_faults "tie for bit $bit"
+  }
+}
+verdict revision_ties [expr {[llength $revision_faults] == 0}] \
+  [format "%d of 32 bits tied, revision 0x%08x, own spare tie of the other value within %.1f um at worst (limit %.0f um);\
+%d faults %s" [dict size $revision_bits] $revision $worst_spare $revision_limit [llength $revision_faults] \
+    [lrange $revision_faults 0 4]]
 
 if {$failures > 0} {
   puts "FAIL check_floorplan: $failures checks failed"

@@ -20,6 +20,7 @@ ADDED_CLASSES = [
     "clock tree buffers",
     "clock gate copies",
     "clock gate enable buffers",
+    "memory clock buffers",
     "memory lead buffers",
     "hold buffers",
     "setup rebuffering BUF",
@@ -32,6 +33,7 @@ ADDED_CLASSES = [
     "other",
 ]
 KEPT_CLASSES = ["flops", "clock gates", "memory clock gates", "synthesized logic"]
+SPARE_CLASSES = ["spare cells", "revision ties"]
 HOLD_PIN_CLASSES = ["scan flop SI", "flop D", "flop SE", "clock gate enable", "inverter input",
                     "buffer input", "other logic input", "macro pin", "output port", "several classes"]
 
@@ -295,6 +297,11 @@ def is_inverter(master):
     return master.startswith(("INV", "CKINV"))
 
 
+def is_revision_tie(name, master):
+    return master.startswith("TIE") and re.search(r"g_revision\[\d+\]", name) is not None \
+        and "u_revision_tie" in name
+
+
 def module_of(name):
     return re.sub(r"\[.*$", "", name.split(".")[0])
 
@@ -308,6 +315,8 @@ def added_class(name, master):
         return "clock gate copies"
     if name.startswith("clkgate_enable"):
         return "clock gate enable buffers"
+    if name.startswith("memory_clock"):
+        return "memory clock buffers"
     if name.startswith("memory_lead"):
         return "memory lead buffers"
     if name.startswith("hold"):
@@ -389,6 +398,10 @@ def main():
             role[name] = "fill and decap"
         elif kind.startswith("BLOCK"):
             role[name] = "memories"
+        elif name.startswith("spare_"):
+            role[name] = "spare cells"
+        elif name in synthesized and is_revision_tie(name, master):
+            role[name] = "revision ties"
         elif name in synthesized:
             if is_flop(master):
                 role[name] = "flops"
@@ -506,7 +519,7 @@ def main():
         if power is not None:
             cell_power[label] += power[name][1]
             cell_leakage[label] += power[name][2]
-    standard = KEPT_CLASSES + ADDED_CLASSES
+    standard = KEPT_CLASSES + ADDED_CLASSES + SPARE_CLASSES
     rows = []
 
     def row(label, cells, area_sum, power_sum, leakage_sum):
@@ -520,6 +533,8 @@ def main():
     added_count = sum(count[label] for label in ADDED_CLASSES)
     for label in ADDED_CLASSES:
         row(label + " (added)", count[label], cell_area[label], cell_power[label], cell_leakage[label])
+    for label in SPARE_CLASSES:
+        row(label, count[label], cell_area[label], cell_power[label], cell_leakage[label])
     total_cells = sum(count[label] for label in standard)
     total_area = sum(cell_area[label] for label in standard)
     total_power = sum(cell_power[label] for label in standard)
@@ -531,6 +546,10 @@ def main():
     print(f"netlist {args.netlist}: {len(synthesized)} cells, {len(kept)} kept in the layout, "
           f"{len(removed)} removed, {len(changed_function)} kept their name with another function")
     print(f"added by the layout: {added_count} cells, {sum(cell_area[label] for label in ADDED_CLASSES):.3f} um2")
+    spare_buffers = sum(1 for name, (master, _) in components.items()
+                        if role[name] == "spare cells" and (is_buffer(master) or is_inverter(master)))
+    print(f"spare cells: {count['spare cells']}, of which {spare_buffers} buffers and inverters, "
+          f"none counted as added; revision ties: {count['revision ties']}")
     print()
     table("CELLS, AREA AND POWER BY CLASS (power at the table's corner and activity)", headers, rows)
     checks = []
@@ -596,7 +615,7 @@ def main():
             voltage_moves[f"{voltage} to {voltage_after}"] += 1
     order = ["drive up", "drive down", "threshold voltage only", "function changed"]
     resize_rows = [[kind, group, figures[0], figures[1], f"{figures[2]:+.3f}"]
-                   for kind in order for group in KEPT_CLASSES
+                   for kind in order for group in KEPT_CLASSES + ["revision ties"]
                    for figures in [resize.get((kind, group))] if figures]
     resize_rows.append(["all", "", sum(entry[0] for entry in resize.values()),
                         sum(entry[1] for entry in resize.values()),
@@ -682,7 +701,7 @@ def main():
 
     # SCAN-IN HOLD CHAINS
     si_pins = [(inst, pins["SI"]) for inst, pins in pins_of.items()
-               if "SI" in pins and is_flop(components[inst][0])]
+               if "SI" in pins and is_flop(components[inst][0]) and role[inst] != "spare cells"]
     lengths, sources = collections.Counter(), collections.Counter()
     links, chain_buffers = 0, set()
     for inst, net in si_pins:
@@ -879,8 +898,9 @@ def main():
         print()
 
     # BARS
+    # Spare buffers and inverters wait for a metal change and are not the layout's repair.
     layout_buffers = sum(1 for name, (master, _) in components.items()
-                         if is_buffer(master) or is_inverter(master))
+                         if (is_buffer(master) or is_inverter(master)) and role[name] != "spare cells")
     netlist_buffers = sum(1 for master in synthesized.values() if is_buffer(master) or is_inverter(master))
     bars = [("hold_buffers", len(holds), args.max_hold_buffers),
             ("added_buffers_inverters", layout_buffers - netlist_buffers, args.max_added_buffers)]

@@ -20,8 +20,6 @@ CLASSES = {                             # class and instance count, by memory in
 }
 CLASS_ORDER = ["context static", "context state", "bank", "free list", "link", "queue"]
 MEMORIES = 36
-BANK_WINDOW = 7                         # bank clock cycles after each write
-BANK_SETTLE = 512                       # bound on reset and the table clear, 256 cycles of it
 
 ACCESS_LINE = re.compile(r"ACCESS (\S+)\.u_access cycles=(\d+) access=(\d+) write=(\d+) clock=(\d+) "
                          r"unknown=(\d+) late_unknown=(\d+)")
@@ -113,12 +111,7 @@ for name, memory in memories.items():
         fail(f"{name} has {memory['accesses']} accesses but {memory['clock']} clock edges")
 
     # A gate held open passes the bench unseen, so the clock is bounded from above too.
-    if memory["kind"] == "bank":
-        bound = memory["accesses"] + BANK_WINDOW * memory["writes"] + BANK_SETTLE
-        if memory["clock"] > bound:
-            fail(f"{name} has {memory['clock']} clock edges, over {bound} for its accesses, write windows "
-                 f"and the table clear")
-    elif memory["clock"] != memory["accesses"]:
+    if memory["clock"] != memory["accesses"]:
         fail(f"{name} has {memory['clock']} clock edges for {memory['accesses']} accesses")
 
 # PER MEMORY

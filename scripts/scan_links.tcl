@@ -34,9 +34,10 @@ proc chain_stages {net} {
 }
 
 # CHAINS
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
