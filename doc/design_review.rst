@@ -480,3 +480,126 @@ Checked and found sound:
 
 Not checked in the review: the static drop, for which no trial had a power table, the
 netlist simulations of the trials, and sign-off.
+
+Release 1.4: spare cells and bank clocking
+------------------------------------------
+
+The plan's section "Spare cells", the memory gate table of section "Clocks" with the two
+paragraphs after it, the RTL of the banks and the revision ties, the bank model's new time
+base and the spare stage, tree stage, ECO, scan and equivalence scripts were reviewed by
+working cases through them. The layout figures come from the trial layout (run spares-5),
+timed at SS and FF on its own extraction and counted from its DEF and netlist. The RTL
+cases were simulated in the twelve bench runs with probes bound into the bank wrappers and
+the bank model, in two tests of our own, and in the bank model's own bench, also built in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The layout equivalence job takes every instance whose name starts with ``spare_`` off
+       the candidate copy, whether it drives anything or not. A metal patch keeps the
+       spares' names, so the gates it puts to use are removed too. In a small netlist where
+       ``spare_00_inv_0`` drives a net, the copy kept that net with no driver, and the
+       equivalence checker refused the job (exit 3) for an undriven net that is compared. A
+       patched layout can therefore never be proved equal.
+     - medium
+     - Only spare instances whose outputs are all open, and the tie cells that hold only
+       those, are taken off the copy.
+     - the copy step on spares-6's final netlist with ``spare_00_inv_0`` wired into a net
+       keeps that inverter and its tie-low, and takes off the other 654 spares
+   * - S-2
+     - ``make memory_access`` still bounds a bank's clock edges by its accesses, seven
+       cycles after each write and 512 cycles of reset and clear. On the workload run bank 0
+       had 1,494 accesses, 752 writes and 1,494 edges, and it would pass with up to 7,270.
+       Release 1.3's window, or an enable stuck high for a few cycles after each write,
+       passes unseen, so G-4's check no longer guards the banks.
+     - medium
+     - A bank's edges must equal its accesses, as for the other memories.
+     - ``make memory_access``, which fails on release 1.3's workload log (bank 0: 4,325
+       edges for 1,494 accesses)
+   * - S-3
+     - A run without ``+period_ns`` turns the slot watch off with one line of output and
+       passes. ``make bank_watch`` requires it: its run without the period reads a slot 7
+       cycles after its write and exits 0. A bench run started without the period, by hand
+       or by another tool, judges no read.
+     - low
+     - Kept as the release asks: a bench that gives no core cycle count is told so once.
+       The scan shift and reset benches build the model without a period and judge no bank
+       read. Every run of the testbench, in the simulator and in sign-off, gets
+       ``+period_ns``.
+     - ``make bank_watch`` (the line is printed once in its run without the period)
+   * - S-4
+     - The plan says that a spare flop's ``CLK`` is on ``core_clk`` before the tree, that the
+       tree builder balances it and that a patch routes no clock. The tree stage instead
+       moves each pin after the tree to the net of the nearest register, gated or not. On
+       spares-5, 12 of the 48 flops hang on clock gate outputs and 6 are 31.4 to 53.1 um
+       from that register. Until the tree the pins sit on the tie net, so the placement
+       stage times them as unclocked registers.
+     - low
+     - The plan describes the tree stage's method, and a patch that needs another clock
+       moves the pin to a net of that clock nearby.
+     - reading the plan against the tree stage's log
+   * - S-5
+     - The plan says that the first ``ID`` read after reset returns 0x50570101. A read in the
+       first cycle after a core reset meets the table clear and is answered ERROR, as any
+       access is since DR-4. A test of our own with that read failed on the response, and
+       passed when ERROR was expected and ``ID`` was read again after the clear.
+     - low
+     - The plan says that a read during the table clear is answered ERROR, and every read
+       that is served returns 0x50570101.
+     - ``+test=resets``, the read of ``ID`` after a fabric reset
+
+Checked and found sound:
+
+- Spare flops on clock nets. Timed on the extraction, the registers that share a net with a
+  spare flop keep 13.6 ps of hold or more at FF, and the spare clock pins read 45.2 ps of
+  slew at most at SS. On placement estimates the longest spare wire, 53.1 um on
+  ``clknet_leaf_389_core_clk``, makes its one register 9.2 ps later at FF and 12.2 ps later
+  at SS, and its hold goes from 73.0 to 61.5 ps. The clock report shows no clock pin over
+  60 ps.
+- Tie fanout. Each cluster's tie-low drives 22 pins, 15.3 to 21.5 fF with 0.55 fF of wire.
+  The kit's Liberty sets no capacitance, fanout or transition limit on the tie cells, the
+  constraints limit only the clock paths, and the timer reports no violation at all on
+  spares-5. The
+  router's tie repair lists these ties as left alone at placement and at the tree stage.
+- Routing beside the clusters. The cell utilization in a 20 um window round each cluster
+  is at most 0.68, within the range of the block's own windows (up to 0.73). The final
+  global route leaves 55 gcell edges over their adjusted capacity, all with free tracks,
+  against 53 on release 1.3's run signoff-7, in the same south band, and the detailed route
+  has no violation.
+- Spares beside the memories. A lattice point inside a memory takes the nearest legal
+  place, which is at the halo's edge, so 32 of the 48 clusters stand 2.11 to 2.26 um from a
+  memory, outside its 2.0 um halo, and 20 of them within 2.2 um of its signal pins. Each
+  covers one row of 5.346 um there, every memory clock gate stands within 7.7 um of its
+  clock pin, no cluster is within 9.2 um of a memory clock pin, and the detailed route has
+  no violation at those pins.
+- Spare flops and the chains. All 48 have ``D``, ``SE`` and ``SI`` on their tie net and
+  ``QN`` open in the final netlist, and no chain passes through one.
+- The revision ties. Each of the 32 drives one inverter within 0.5 um, with its spare of the
+  other value beside it. The ties hold their value in scan shift like any constant, and the
+  bench's ``ID`` reads pass in ``+test=resets`` and ``+test=commit_ranges``.
+- The watch's time base. In all twelve runs the model's core cycle equalled the bench's
+  count at every bank edge. The first edge was cycle 1, 63,530 reads of written slots were
+  judged and the least distance was 8. The model's own bench fails at 7 and passes at 8,
+  in the simulator and in Verilator.
+- The bank clock on access alone. Probes in the twelve runs saw a bank edge in exactly
+  the cycles with ``ce``, apart from three edges per bank at power-up while the enable was
+  still unknown. 1,201 reads came in the cycle right after a write, and each got its edge.
+  ``rd_sel`` was never high without a read, and the masked read data was never unknown
+  after a read and always zero otherwise.
+- The plan's figures. Spares-5 has 48 clusters (45 from the lattice, 3 added) of 13 cells,
+  5.346 um wide, with 656 spare cells in 70.7 um2. That is 0.34% of 20,676 um2 of logic
+  cells. Every cell lies within 45.8 um of a cluster and has at least three clusters
+  within 100 um.
+
+Not checked in the review: LVS of the open outputs and tie nets, since spares-5 has no
+GDS. The DEF and the final netlist agree on them, with 22 loads on every tie net and every
+spare output open. Also not checked were sign-off's own bench runs, to see whether
+each is given ``+period_ns``, and sign-off's area and power with the spares in.

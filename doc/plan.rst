@@ -504,23 +504,25 @@ memories are the exception: each gate hangs two tree levels above its leaf, so t
 memory is clocked about one buffer ahead of the registers (section "Area and power").
 Every macro input needs 50 ps of hold at every corner.
 
-=====================  ====================================================  ==========================
-memory                 gate enable, func                                     scan shift
-=====================  ====================================================  ==========================
-context, free list,    the memory's ``ce``                                   gate open (``SE``), ``ce_in``
-link, queue                                                                  low, macro idle
-bank                   ``ce``, or a write in the last seven cycles, or       gate open (``SE``), ``ce_in``
-                       ``init_done`` low                                     low, macro idle
-=====================  ====================================================  ==========================
+=====================  ==========================  ==========================================
+memory                 gate enable, func           scan shift
+=====================  ==========================  ==========================================
+every memory           the memory's ``ce``         gate open (``SE``), ``ce_in`` low, macro idle
+=====================  ==========================  ==========================================
 
 The gate's latch takes the enable while the clock is low and passes the next rising edge,
 so the memory sees an edge in exactly the cycles in which it saw ``ce`` high before, and
-``ce_in`` still carries the access. A bank also keeps its clock through reset and the table
-clear, and for the seven cycles after each write. The bank model of the testbench counts its
-own clock edges as core cycles when it checks that no slot is read within eight cycles of
-its write. With the clock running through that window, every read that the check judges
-sees the true distance. Gated by the access alone, correct reads failed the check, and a
-window of six cycles fails it too, on reads made exactly eight cycles after a write.
+``ce_in`` still carries the access. No macro pin needs an edge outside an access: the kit's
+memories hold their output after a clock without a read, which the bank's output mask
+already ignores, and their views state no other condition on the clock.
+
+In release 1.3 a bank also kept its clock through reset and the table clear, and for the
+seven cycles after each write, only because the testbench's bank model counted its own clock
+edges as core cycles when it checked that no slot is read within eight cycles of its write.
+From release 1.4 the model takes the core cycle of each edge from the simulation time and
+the bench's core clock period (``+period_ns``, which every bench run is given), and a bench
+without that period is told once that no read is judged. Each bank's gate is then enabled by
+its access alone (run watch-3).
 
 Scan
 ----
@@ -797,6 +799,109 @@ the SRAM capture stages (393 ps). Routed slack for each bank's read path is meas
 routing at SS with no multicycle or false path on those paths, and is given for each bank in
 the floorplan note, section "Bank placement".
 
+Spare cells
+-----------
+
+From release 1.4 the block carries spare cells, so that a fault found after tape-out can be
+mended by a change in the metal layers alone, and a revision that such a change can set
+(section "Revision ties" below). ECO 1, the one functional change this block has needed,
+added 17 cells and removed one, all in the control and status unit, and a patch of that
+size is what the spares are sized for.
+
+Each cluster holds the cells below, side by side in one row, 5.346 um wide. They are RVT,
+the lowest leakage of the kit's three threshold voltages.
+
+=============  ======================  =====  ==========
+role           cell                    count  area (um2)
+=============  ======================  =====  ==========
+inverter       ``INVx2_ASAP7_75t_R``   2      0.117
+buffer         ``BUFx4f_ASAP7_75t_R``  1      0.117
+NAND           ``NAND2x1_ASAP7_75t_R`` 2      0.175
+NOR            ``NOR2x1_ASAP7_75t_R``  2      0.175
+AOI            ``AOI21x1_ASAP7_75t_R`` 1      0.117
+OAI            ``OAI21x1_ASAP7_75t_R`` 1      0.117
+XOR            ``XOR2x1_ASAP7_75t_R``  1      0.175
+scan flop      ``SDFHx1_ASAP7_75t_R``  1      0.365
+tie low        ``TIELOx1_ASAP7_75t_R`` 1      0.044
+tie high       ``TIEHIx1_ASAP7_75t_R`` 1      0.044
+cluster                                13     1.443
+=============  ======================  =====  ==========
+
+The buffer drives 100 um of wire: by the kit's wire estimate that is 17 fF and 3.2 kOhm,
+and at SS the BUFx4f gives about 72 ps of transition at its pin and 80 ps to the far end,
+which a data path at this clock can take. The cluster has 10 gates and one flop.
+
+Reach
+~~~~~
+
+Every standard cell of the function must have a cluster within 50 um, straight line, centre
+to centre, and from every cell two clusters must lie within 100 um, so that a patch of 20
+gates and 2 flops finds its cells anywhere, in the engine row, in the spine and in the
+south band under either bus alike. The spare stage places for 45 um and 95 um, since a
+cell centre lies within 2.9 um of one of the stage's sample points (every 5 um along every
+tenth row) and the later stages move cells by a few um. The floorplan check measures both
+on the placed and the final layout.
+
+The clusters start on a square lattice of pitch ``45 x sqrt(2) = 63.6`` um: 9 columns and 5
+rows over the 525.042 x 309.150 um core, 58.3 x 61.8 um a lattice cell, whose corners are
+42.5 um from its centre. Each lattice point takes the legal place nearest to it in the
+rows. A point with no free row within half a pitch, inside a memory, is dropped. The stage
+then adds a cluster at the legal place nearest to each sample point that is farther than
+45 um from every cluster or has fewer than two clusters within 95 um. The regions are found
+from the rows that the floorplan left and from the fixed cells in them, with no coordinate
+typed in.
+
+On the release layout the lattice gave 45 clusters and the cover added 3, 48 clusters and
+624 cells in all, with every sample point within 44.3 um of a cluster and at least two
+clusters within 95 um (spare stage report). Every cell of the function has a cluster within
+46.0 um and at least 30 gates and 3 flops within 100 um (floorplan check, run spares-6).
+
+Connections
+~~~~~~~~~~~
+
+- Inputs: every input of a cluster's cells but the flop's clock is tied to the cluster's
+  tie-low cell, 22 pins on about 6 um of wire. A constant net has no transition to time, and
+  the kit's Liberty sets no capacitance or fanout limit on the tie cells.
+- Outputs: every output stays open, the tie-high cell's too. A patch cuts an input from the
+  tie net and wires the output where it is needed.
+- Flop clock: the spare stage ties the flop's ``CLK`` with its other inputs, and the tree
+  stage moves it, once the tree is built, to the clock net of the nearest register, gated
+  or not. The timer then sees no unclocked register, which sign-off's constraint check
+  requires, and the net takes one clock pin and a few um of wire more. A patch that needs
+  another clock, free-running or behind another gate, moves the pin to a net of that clock
+  nearby. On run spares-6, 39 of the 48 hang behind a register group's clock gate. The data
+  inputs are constant, so the flops add no hold repair. Taken into the
+  tree as sinks before it was built, the 48 flops in sink-free places changed the tree and
+  the layouts needed 4,300 to 5,000 hold buffers, and hung on the nearest leaf of the
+  ungated tree they took wires of up to 120 um and 92 ps of slew (runs spares-2 to
+  spares-4).
+- Scan: the spare flops are not in the chains. ``SE`` and ``SI`` are tied low, so the
+  chains and their lengths are as without them. A flop that a patch puts to use is not
+  scanned unless the patch also threads it into a chain (``SI`` from a neighbour's ``QN``,
+  ``SE`` on ``scan_en``), and the patch's record has to say which it did.
+- Protection: the spare stage places the cells LOCKED and marks them do-not-touch, so that no
+  later stage sizes, moves or removes them, and their names start with ``spare_``.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each of the 32 bits of ``ID`` comes from a tie cell of its own in ``pwe_tie``, instantiated
+in ``pwe_csr`` as ``g_revision[b].u_revision_tie``. Synthesis keeps the cells, since they
+are instances, and ``ID`` reads ``{32{id_hit}} & revision`` as before. The spare stage
+places each tie where global placement put it, with a spare tie of the other value
+(``spare_revision_b``) abutting it, and locks both. A change in the metal layers alone sets
+bit ``b`` by moving its net from the tie's output pin to the spare's. The map, reset and read
+value of ``ID`` are unchanged: the ties are constants from power-up, so every read of ``ID``
+that the control port serves returns 0x50570101. A read while the tables clear after a core
+reset gets an ERROR response, as before (review finding DR-4).
+
+Cost
+~~~~
+
+The 656 spare cells (48 clusters and 32 revision spares) take 70.7 um2, 0.3% of the cell
+area. Their leakage and the spare flops' clock power are given from sign-off's power in
+section "Area and power".
+
 Area and power
 --------------
 
@@ -990,8 +1095,14 @@ Each gate is held beside its memory's clock pin through global placement, 3 um o
 macro's halo, so that its enable logic is placed near it and the gated net stays a few um
 long. The tree builder takes the gates as sinks, puts a BUFx16f after each and balances the
 tree against those branches. The 16 context gates are then moved two levels up the tree,
-which takes over the early clocking of release 1.2's context buffers, and the tree stage
-stops if a moved gate's clock pin is over 55 ps of slew. Runs gate-1 to gate-7 tried the
+which takes over the early clocking of release 1.2's context buffers. From release 1.4 the
+two context gates of an engine share a new BUFx16f, fed from the ungated tree three levels
+above their leaf, at the net of that depth whose driver is nearest, and placed halfway
+between that driver and the gates. While the buffer's input or a gate's clock pin is over
+55 ps of slew, the tree stage feeds the worst buffer from the nearest net one level lower,
+and at last puts its gates back on their leaves. Release 1.3 moved each gate up its own
+branch, and on the first layouts with spare cells the branches to the outer engines ran
+100 um and more and a gate's clock pin read 103 ps (runs spares-1 to spares-4). Runs gate-1 to gate-7 tried the
 other ways: gates placed by their enable logic, gates hung on the ungated tree after it was
 built, and a tree built with the memories off their gates. Only this one kept the memories
 ahead of their registers, and it needs the fewest hold buffers, but it took the registers'

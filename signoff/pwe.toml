@@ -7,17 +7,17 @@ synth = "build/pwe/synth/pwe.v"
 def = "build/pwe/layout/final.def"
 gds = "build/pwe/layout/final.gds"
 
-# GOALS OF RELEASE 1.3
-# Each memory's clock is gated by its access enable, with the same function, outline, pins
-# and constraints. The power goal is the plan's estimate of 137.8 mW on the workload plus
-# 10 mW (specification, section "Area and power"). The area goal of release 1.2 stays.
+# GOALS OF RELEASE 1.4
+# Spare cell clusters and revision ties, with the same function, outline, pins and
+# constraints, and the banks' clock gated on their access alone. The power goal is release
+# 1.3's figure with the spares in, and the area goal of release 1.2 stays.
 [[goal]]
 figure = "cell_area_um2"
 max = 20000
 
 [[goal]]
 figure = "power_mw"
-max = 147.8
+max = 137.2
 
 [[goal]]
 figure = "setup_slack_ns"
