@@ -127,25 +127,3 @@ package pwe_pkg;
   endfunction
 
 endpackage
-
-// REVISION TIE
-// The wrapper of the kit's tie cells stands here beside the package, since the design
-// file's list of sources is fixed. Each instance holds one bit at a value that a change in
-// the metal layers alone can set.
-module pwe_tie #(
-  parameter bit VALUE = 1'b0
-) (
-  output logic value
-);
-
-  if (VALUE) begin : g_high
-    TIEHIx1_ASAP7_75t_R u_cell (
-      .H (value)
-    );
-  end else begin : g_low
-    TIELOx1_ASAP7_75t_R u_cell (
-      .L (value)
-    );
-  end
-
-endmodule
