@@ -9,9 +9,8 @@ the specification, section "Area and outline".
 
 .. image:: images/pwe_placed.png
 
-The picture is the placed layout of release 1.3 (runs signoff-6 and signoff-7, whose
-placements are the same), without the supply straps. Coordinates are the lower left corner
-of an instance in die coordinates, in um.
+The picture is the placed layout of release 1.4 (run signoff-9), without the supply
+straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
 
 Regions
 -------
@@ -67,34 +66,35 @@ memory's read data to its pair register, and the pair, row and builder data regi
 its route (``scripts/bank_read_slack.tcl``). The locations and slacks below come from the
 run named in the table's title.
 
-.. table:: Bank placement and read slack, run signoff-7 (commit ec014cd)
+.. table:: Bank placement and read slack, run signoff-9 (commit 79c2123)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
-   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           83.4
-   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           83.4
-   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           83.4
-   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           83.4
-   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           88.5
-   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           88.5
-   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           88.5
-   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           88.5
-   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           83.5
-   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           83.5
-   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           83.5
-   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           83.5
-   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           117.5
-   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           115.0
-   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           131.5
-   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           125.3
+   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           77.9
+   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           77.9
+   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           77.9
+   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           77.9
+   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           98.2
+   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           98.2
+   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           98.2
+   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           98.2
+   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           99.0
+   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           99.0
+   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           99.0
+   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           99.0
+   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           92.9
+   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           125.4
+   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           121.2
+   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           111.3
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
 
 In that run every bank meets the read latency of five cycles. The tightest are banks 0 to 3
-with 83.4 ps and banks 8 to 11 with 83.5 ps, on the stage from their half's lower row
-register to the builder's data register, as in release 1.2 (72.5 ps). The stage from a memory's read data to its pair register has
-106.8 ps or more. The memories are clocked through their gates and a buffer each, and the
-farthest banks are not the tightest, because the pair and row registers split each return.
+with 77.9 ps, on the stage from the west half's lower row register to the builder's data
+register, as in release 1.2 (72.5 ps) and 1.3 (83.4 ps). The stage from a memory's read data
+to its pair register has 92.9 ps or more (bank 12). The memories are clocked through their
+gates and a buffer each, and the farthest banks are not the tightest, because the pair and
+row registers split each return.
 
 Pins
 ----
@@ -110,6 +110,30 @@ The west edge carries the other 140 signal pins on M4 and M6. The scan ports of 
 ``i`` stand at the height of band ``i`` of 16, counted from the south. The chains are ordered
 along the clock tree once it is built, and each goes to the ports nearest the height of its
 ends, so a chain's first and last flops can lie a few hundred um from its ports. The pin placer sets the rest. The north and east edges have no pins.
+
+Spare cells
+-----------
+
+From release 1.4 the rows hold 48 clusters of spare cells, each 13 cells in one row 5.346 um
+wide (mix and method in the specification, section "Spare cells"). The lattice gave 45 and
+the cover added 3, two in the engine row's channels and one just above it. Centres in die
+coordinates:
+
+==============  =====  ============================================================
+y (um)          count  x (um)
+==============  =====  ============================================================
+25.8 to 33.1    9      31.3, 85.5, 148.0, 206.4, 264.7, 323.0, 381.4, 443.9, 498.0
+61.7 to 64.4    2      180.7, 348.7
+94.9            9      31.3, 85.5, 137.1, 215.1, 264.7, 314.3, 392.2, 443.9, 498.0
+121.1           1      352.2
+156.5 to 156.7  9      42.3, 95.5, 148.8, 206.4, 264.7, 323.0, 380.5, 433.8, 487.1
+218.6 to 225.6  9      42.3, 95.5, 148.8, 206.4, 264.7, 321.4, 380.5, 433.8, 487.1
+280.1 to 280.4  9      42.3, 95.5, 148.8, 206.4, 264.7, 323.0, 380.5, 433.8, 487.1
+==============  =====  ============================================================
+
+Every cell of the function has a cluster within 46.0 um and two or more within 100 um. The
+32 revision ties and their spares of the other value stand in the south band between
+x = 134.4 and 148.2 um and y = 3.5 and 13.0 um, next to the logic that reads them.
 
 Wires, clock tree and grid
 --------------------------

@@ -7,11 +7,13 @@ outline was fixed at RTL freeze and has not changed since. The cell bus and pack
 are on the south edge, and the AHB-Lite port, the clocks, the resets and the scan ports on
 the west edge. The north and east edges have no pins.
 
-These notes are for release 1.3 of revision 0x50570101. It has the function, ports, pins,
-outline and constraints of release 1.2, with each memory's clock gated by its access enable.
-Every figure below comes from run signoff-7 (commit ec014cd): ``make signoff`` from an empty
-build folder and ``make handoff check_handoff`` on the same build. The hand-off views hold
-its layout.
+These notes are for release 1.4 of revision 0x50570101. It has the function, ports, pins,
+outline and constraints of release 1.3, with spare cells and revision ties for a change in
+the metal layers alone (section "Changes in the metal layers") and each bank clocked in its
+access cycles alone. Figures marked with run signoff-7 are release 1.3's and have not been
+measured again; every other figure comes from run signoff-9 (commit 79c2123): ``make
+signoff`` from an empty build folder and ``make handoff check_handoff`` on the same build.
+The hand-off views hold its layout.
 
 Clocks
 ------
@@ -133,6 +135,28 @@ them.
   for a chip signal that must cross the block. Such a crossing needs an abstract opened for
   it and must stay clear of the chip's bump landings. Its coupling to the block's M7 wires
   is not in the block's SPEF, so the chip's extraction must cover it.
+
+Changes in the metal layers
+---------------------------
+
+From release 1.4 the block is ready for a change in its metal layers alone. It carries 48
+clusters of spare cells, one within 50 um of every cell (floorplan note, section "Spare
+cells", and the specification, section "Spare cells"). A cluster holds two INVx2, a BUFx4f,
+two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1, an SDFHx1 scan flop and a tie
+cell of each value, all RVT. The inputs are on the cluster's tie-low cell and the outputs
+are open. The spare flop's clock pin is on the clock net of its nearest register, and the
+flop is in no scan chain. Every spare's name starts with ``spare_``.
+
+- A patch may change M2 to M7 and the vias V1 to V6, which carry every signal wire of the
+  block. M1, with the cells' pins and rails, the layers below it and the grid on M8 and M9
+  stay as they are.
+- ``ID`` (address 0x00000) reads 0x50570101 from 32 tie cells, one a bit
+  (``u_csr.g_revision[b].u_revision_tie``), each with a spare tie of the other value
+  (``spare_revision_b``, two digits) abutting it. A patch sets bit ``b`` by moving the bit's
+  net from one to the other, and a patched block should read a revision of its own.
+- A patch is signed off as the block is: the equivalence check against the changed RTL (the
+  layout's copy for it keeps a spare whose output is connected), timing, and the floorplan
+  check, whose spare verdicts then name the spares the patch used.
 
 Power
 -----

@@ -522,7 +522,9 @@ edges as core cycles when it checked that no slot is read within eight cycles of
 From release 1.4 the model takes the core cycle of each edge from the simulation time and
 the bench's core clock period (``+period_ns``, which every bench run is given), and a bench
 without that period is told once that no read is judged. Each bank's gate is then enabled by
-its access alone (run watch-3).
+its access alone. On the workload the banks are clocked in 3.70% of the cycles, their
+accesses, against 10.64%, and their clock pins draw 2.35 mW by the access counts against
+6.76 mW (run watch-3).
 
 Scan
 ----
@@ -898,9 +900,10 @@ reset gets an ERROR response, as before (review finding DR-4).
 Cost
 ~~~~
 
-The 656 spare cells (48 clusters and 32 revision spares) take 70.7 um2, 0.3% of the cell
-area. Their leakage and the spare flops' clock power are given from sign-off's power in
-section "Area and power".
+The 656 spare cells (48 clusters and 32 revision spares) take 70.7 um2, 0.34% of the
+20,687 um2 of standard cells, and draw 0.021 mW at TT on the workload, the spare flops'
+clock pins with it, with under 0.5 uW of leakage (sign-off's instance power by
+``scripts/layout_cells.py``, run signoff-9). The revision ties take 1.4 um2.
 
 Area and power
 --------------

@@ -103,3 +103,13 @@ release-1.3-2,9bb2390,sign-off,11.9,,8.0,,0,20588,119388,"Release run from a cle
 ci-16,d9056c4,ECO,13.1,0.0,8.0,,0,,,"bash .ci/run from a clean clone with an empty home folder on the commit of the release run's record: 7 of 7 steps in 13 minutes, the same flow figures as ci-15, both equivalence proofs EQUIVALENT."
 lead-5,cc6e854,clock tree,,,,,,,,"Tree stage alone on signoff-6's placement after the lead cap was made to walk the stage's own list of moved gates: 11 buffers, no second-pass buffer, 5_cts.def identical to lead-3's; runs/lead-1.rst."
 ci-17,8d07c74,ECO,13.1,0.0,8.0,,0,,,"bash .ci/run from a clean clone with an empty home folder after the lead cap took the tree stage's list of moved gates: 7 of 7 steps in 15 minutes, the same flow figures as ci-15, both equivalence proofs EQUIVALENT."
+watch-3,05b8bc8,simulation,,,,,,,,"Bank model slot watch on core cycles from +period_ns: a read 7 core cycles after a slot's second row fails and one at 8 passes with the macro clock gated in between, in the simulator and Verilator; a bench without the period is told once; the bench passes 12 of 12; banks clocked 3.70% of cycles (10.64% in 1.3), clock pin power 2.35 mW (6.76); runs/watch-3.rst."
+spares-1,01f196b,ECO,13.6,0.0,7.5,,0,20653,119513,"First spare stage (uncommitted): 48 clusters. Tree stage stopped at 103.1 ps on a context gate moved up its own branch; with a fallback to the leaves it finished, three memories without a lead. 48 unclocked spare flop pins (check_setup not clean); the paired layout equivalence job gave no answer. runs/spares-1.rst."
+spares-2,01f196b,ECO,12.0,0.0,7.4,,0,20928,122208,"Spare flops on core_clk before the tree: 4,975 hold buffers, over the bar. ECO stopped on a trunk at 63.1 ps; the ECO then sized that driver. runs/spares-1.rst."
+spares-3,01f196b,ECO,12.5,0.0,7.5,,0,20740,121802,"Context gates on the nearest tree net two levels up (4,349 hold buffers), then an engine's two gates on a shared buffer beside them (4,874; engine 0 back to its leaves at 125.5 ps). Spare flops still in the tree. runs/spares-1.rst."
+spares-4,05b8bc8,ECO,,,7.3,,0,,119772,"Shared buffer halfway to its feed, all eight groups kept; spare flops moved after the tree to the nearest leaf driver: 2,798 hold buffers, but the ECO stopped on five spare clock pins over 60 ps (92.1 ps). runs/spares-1.rst."
+spares-5,05b8bc8,ECO,14.6,0.0,5.9,,0,20676,119466,"Spare flops on the clock net of the nearest register: 2,802 hold buffers, no clock pin over the limit, one trunk at 59.3 ps. Layout of the design review (S-1 to S-5). runs/spares-1.rst."
+spares-6,54aec52,ECO,14.6,0.0,7.0,,0,20687,119651,"ECO sizes clock drivers over 57 ps (two intake gates ICGx3 to ICGx4): worst tree pin 56.2 ps; 2,987 hold buffers; floorplan check passes; layout equivalence EQUIVALENT. runs/spares-1.rst."
+spare-check-1,54aec52,floorplan check,,,,,,,,"Five new floorplan verdicts (spare clusters, reach, patch capacity, spares unchanged, revision ties) pass on spares-6 (reach 46.0 um, 30 gates and 3 flops within 100 um) and each fails on a bad copy; runs/spare-check-1.rst."
+signoff-8,779e64c,sign-off,,,,,0,,,"make signoff --record of release 1.4: SIGNOFF FAIL, every bench build failed (the tie wrapper after the package in pwe_pkg.sv put that file after the reference model in sign-off's order); the 21 checks that build no bench passed, LVS and DRC included; the record it wrote was not kept; runs/signoff-8.rst."
+signoff-9,79c2123,sign-off,13.9,,6.7,,0,20687,119651,"make signoff of release 1.4 with --record: SIGNOFF OPEN on the area goal alone (20,687 um2, spares 70.7 of it); power 132.61 mW (goal 137.2), setup +13.9 ps (goal 10), drop 1.13/1.31%, mutants 29/30 and 20/20, every own check passes (hold buffers 2,987, added 23,727, clock slew 56.2 ps); final DEF identical to spares-6; runs/signoff-9.rst."
