@@ -73,6 +73,27 @@ The worst hold at FF is 6.7 ps, on the fabric clock's input ``ahb_hwdata[16]`` i
 ``u_ahb.xwdata[16]``. Power falls by 4.6 mW: by the access counters the banks' clock pins
 draw 2.35 mW against 6.76 mW (run watch-3), and the spare cells draw 0.021 mW.
 
+Hand-off
+--------
+
+``make handoff check_handoff`` on the same build took 23 minutes and passed every part: the
+abstract against the pin list and the specification's layers, the abstract and slow view
+read by a top with the kit's views alone, each corner's timing view against the port budgets
+and against sign-off's timing of the same arcs (1,053 arcs, none better for the chip by more
+than 0.5 ps), and each mode's constraints read alone. The least margins against the port
+budgets::
+
+    PASS pwe_slow_budgets: 1051 arcs judged, least margins: setup 20.6 ps (pkt_ready setup),
+      hold 15.3 ps (pkt_ready hold), clock_to_out 30.8 ps (pkt_data[95] clock_to_out), ...
+    PASS pwe_typical_budgets: 1051 arcs judged, least margins: setup 103.0 ps (pkt_ready
+      setup), hold 9.9 ps (pkt_ready hold), ...
+    PASS pwe_fast_budgets: 1051 arcs judged, least margins: setup 140.4 ps (pkt_ready setup),
+      hold 4.8 ps (cell_data[31] hold), ...
+
+The views' clock tree paths for ``core_clk`` run from 358.9 to 442.3 ps at SS at a sharp
+edge (release 1.3: 358.2 to 443.1 ps), and the input hold at FF, 2.2 ps in release 1.3
+(review finding G-7), is 4.8 ps.
+
 RTL changes against release 1.3
 -------------------------------
 

@@ -51,7 +51,7 @@ check_handoff` on the same build.
 | DRC | no class beyond a stock block's | pass |
 | LVS | clean | pass |
 | scan | full scan, 18 chains | all 18 shift; every `scan_out` known after reset; spare flops in no chain |
-| hand-off views | read alone by an integration tool, no correction at the chip | abstract, Liberty at three corners and both modes' SDC, judged by `make check_handoff` (`runs/signoff-9.rst`) |
+| hand-off views | read alone by an integration tool, no correction at the chip | abstract, Liberty at three corners with every arc no better than sign-off by more than 0.5 ps and within the port budgets from either end of the views' clock tree paths (least 4.8 ps, input hold at FF), and both modes' SDC pass |
 
 The release's own targets, beside release 1.3's figures (run signoff-7):
 
@@ -61,9 +61,10 @@ The release's own targets, beside release 1.3's figures (run signoff-7):
 | cell area (sign-off goal) | at most 20,000 um2 | 20,588 um2 | **20,687 um2, open** |
 | setup at SS (sign-off goal) | at least +10 ps | +11.9 ps | +13.9 ps |
 | hold at every corner and mode | at least 0 | +8.0 ps | +6.7 ps |
+| hand-off views' clock tree paths, core clock at SS | none | 358.2 to 443.1 ps | 358.9 to 442.3 ps |
 | hold buffers (own check) | at most 4,000 | 3,717 | 2,987 |
 | buffers and inverters added by the layout (own check) | at most 25,000 | 24,379 | 23,727 |
-| views' port budgets, least margin (`make check_handoff`) | at least 0 | 2.2 ps, input hold at FF | `runs/signoff-9.rst` |
+| views' port budgets, least margin (`make check_handoff`) | at least 0 | 2.2 ps, input hold at FF | 4.8 ps, input hold at FF |
 | spare clusters, every cell within 50 um (floorplan check) | 20 gates and 2 flops within 100 um | none | 48 clusters, 46.0 um at worst, 30 gates and 3 flops |
 | revision bits on a tie of their own (floorplan check) | a spare of the other value within 20 um | none | 32 of 32, 0.2 um |
 | banks clocked, share of cycles (`make memory_access`) | their accesses | 10.64% | 3.70% |
@@ -119,10 +120,10 @@ Known weaknesses:
 - The context memories are clocked ahead of their registers through a buffer shared by an
   engine's two gates and fed three levels above their leaf, added after the tree is built.
   Where the buffer's input or a gate would read over 55 ps, the stage feeds it from lower in
-  the tree and at last puts the gates back on their leaves, which costs hold buffers at the
-  memories' inputs (runs spares-1 to spares-3). On the release layout all eight kept their
-  feed, at 47.9 ps at worst on placement estimates.
-- The views' port budget margins are given in `runs/signoff-9.rst`. The tree stage judges the context
+  the tree and at last puts the gates back on their leaves, which takes their memories' lead
+  away (runs spares-1 to spares-3). On the release layout all eight kept their feed, at
+  47.9 ps at worst on placement estimates.
+- The views meet the input hold budgets at FF by 4.8 ps. The tree stage judges the context
   memories' lead on placement estimates, and the routed layout reads it a few ps larger
   (review finding G-7). A layout whose estimates drift further can fail `make
   check_handoff`, which is the check that shows it.
