@@ -10,8 +10,7 @@ the west edge. The north and east edges have no pins.
 These notes are for release 1.4 of revision 0x50570101. It has the function, ports, pins,
 outline and constraints of release 1.3, with spare cells and revision ties for a change in
 the metal layers alone (section "Changes in the metal layers") and each bank clocked in its
-access cycles alone. Figures marked with run signoff-7 are release 1.3's and have not been
-measured again; every other figure comes from run signoff-9 (commit 79c2123): ``make
+access cycles alone. Every figure below comes from run signoff-9 (commit 79c2123): ``make
 signoff`` from an empty build folder and ``make handoff check_handoff`` on the same build.
 The hand-off views hold its layout.
 
@@ -31,30 +30,33 @@ the chip's clock at the pins must be balanced against that insertion delay, whic
 views give for each clock.
 
 The table gives the insertion delay from the clock pin to the register clock pins, in ps,
-from the clock reports of run signoff-7 (``scripts/clock_report.tcl``, functional mode; the
+from the clock reports of run signoff-9 (``scripts/clock_report.tcl``, functional mode; the
 shift mode gives the same figures). The spread is the latest register less the earliest. The
 corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ======  ============  =====================  ======  ==========================
 corner  clock         min / mean / max       spread  worst slew at a tree pin
 ======  ============  =====================  ======  ==========================
-SS      ``core_clk``  423.1 / 438.5 / 455.2  32.1    53.0
-SS      ``hclk``      119.6 / 120.6 / 121.3  1.7     42.0
-TT      ``core_clk``  332.5 / 343.8 / 359.3  26.7    46.1
-TT      ``hclk``      90.1 / 91.0 / 92.0     1.9     28.9
-FF      ``core_clk``  281.4 / 293.7 / 309.6  28.2    44.7
-FF      ``hclk``      74.7 / 75.9 / 77.6     2.9     22.3
+SS      ``core_clk``  414.8 / 432.8 / 452.9  38.0    56.2
+SS      ``hclk``      118.1 / 119.0 / 120.0  1.9     40.8
+TT      ``core_clk``  321.6 / 335.4 / 351.2  29.6    45.5
+TT      ``hclk``      93.0 / 93.7 / 94.5     1.5     38.0
+FF      ``core_clk``  270.2 / 284.0 / 300.6  30.5    44.7
+FF      ``hclk``      80.1 / 81.0 / 82.1     2.0     38.0
 ======  ============  =====================  ======  ==========================
 
-The core clock's insertion delay is about 60 ps longer than in release 1.2 (364.2 / 380.2 /
+The core clock's insertion delay is about 50 ps longer than in release 1.2 (364.2 / 380.2 /
 400.5 ps at SS), because the tree is balanced against the memory clock gates' branches. Each
 memory is clocked through a clock gate of its own beside its clock pin, followed by a buffer,
-and the memories' clock pins stand at 382.6 to 445.8 ps at SS. The 16 context memories'
-gates hang two tree levels above their leaves, so those memories are clocked ahead of the
-registers around them, and 11 of the gates have a buffer ahead of them that keeps their
-memories' lead within the views' budgets (section "Timing views against sign-off"). Clock
-gates stand about 185 ps earlier in the tree than their last registers at SS. The block's timing covers this, and it asks nothing of the chip beyond
-balancing its clock against the longer insertion delay.
+and the memories' clock pins stand at 379.4 to 438.2 ps at SS. The two context memories'
+gates of each engine share a buffer fed three tree levels above their leaves, so those
+memories are clocked ahead of the registers around them, and each of the 16 gates has
+buffers ahead of it that keep its memory's lead within the views' budgets (section "Timing
+views against sign-off"). Clock
+gates stand up to about 220 ps earlier in the tree than their registers at SS (the clock
+report's worst setup skew, 223.4 ps, into engine 4's descriptor gate). The block's timing
+covers this, and it asks nothing of the chip beyond balancing its clock against the longer
+insertion delay.
 
 Resets
 ------
@@ -177,15 +179,16 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off power analysis (run signoff-7) gives the block 137.2 mW at TT on the workload,
-against 267.3 mW in release 1.2. Of it, 81.0 mW is the specification's figure for the memories,
-3.0 mW for each ``256x256`` and ``2048x39`` memory and 1.5 mW for each ``256x128`` and
-``256x64`` memory, which does not depend on activity. The memories' Liberty views draw 18.7 mW,
-of which 4.6 mW is leakage, and the standard cells 37.5 mW. On the workload the memories are
-clocked in 9.7% of the cycles, since each memory's clock is gated by its access enable. The
-kit's memory views charge a full clock edge whether or not a memory is enabled, so a workload
-that accesses the memories more often, or the real memories' own figures, can move the
-memories' share well away from these. Each memory clocked in every cycle would add
+The sign-off power analysis (run signoff-9) gives the block 132.6 mW at TT on the workload,
+against 137.2 mW in release 1.3 and 267.3 mW in release 1.2. Of it, 81.0 mW is the
+specification's figure for the memories, 3.0 mW for each ``256x256`` and ``2048x39`` memory
+and 1.5 mW for each ``256x128`` and ``256x64`` memory, which does not depend on activity. The
+memories' Liberty views draw 14.3 mW, of which 4.6 mW is leakage, and the standard cells
+37.3 mW, the spare cells 0.02 mW of it. On the workload the memories are clocked in 6.6% of
+the cycles, exactly their accesses, since each memory's clock is gated by its access enable.
+The kit's memory views charge a full clock edge whether or not a memory is enabled, so a
+workload that accesses the memories more often, or the real memories' own figures, can move
+the memories' share well away from these. Each memory clocked in every cycle would add
 3.97 mW on these views.
 
 The sign-off drop analysis takes the instance power of that analysis.
@@ -193,8 +196,8 @@ The sign-off drop analysis takes the instance power of that analysis.
 ======  ===========  =================  ==================
 rail    static drop  worst drop (mV)    limit
 ======  ===========  =================  ==================
-VDD     1.14%        8.0                3% (21 mV)
-VSS     1.19%        8.3                3% (21 mV)
+VDD     1.13%        7.9                3% (21 mV)
+VSS     1.31%        9.2                3% (21 mV)
 ======  ===========  =================  ==================
 
 The chip's drop to the bumps adds to this, so the chip budget must leave the block its 3%.
@@ -249,7 +252,7 @@ the test enable of every clock gate, the memories' included, and holds every SRA
 the functional mode ``scan_en`` must be held low.
 
 Each chain ends on a flop that is known after reset, so every ``scan_out`` is known in the
-functional mode from the end of reset on. The chains below are those of run signoff-7, after
+functional mode from the end of reset on. The chains below are those of run signoff-9, after
 the reorder along the tree, traced through the final netlist, where all 18 shift in
 simulation. A chain with an odd number of inversions gives at ``scan_out`` the complement of
 the bits shifted in.
@@ -257,12 +260,11 @@ the bits shifted in.
 ===========================================  ============  ==========  ==========
 chains                                       clock         flops       inversions
 ===========================================  ============  ==========  ==========
-0, 2 to 4, 7 to 10, 12, 13 and 15            ``core_clk``  1,875 each  odd
-11 and 14                                    ``core_clk``  1,875 each  even
-5 and 6                                      ``core_clk``  1,874 each  odd
-1                                            ``core_clk``  1,874       even
-16                                           ``hclk``      57          odd
-17                                           ``hclk``      55          odd
+0, 5 and 11                                  ``core_clk``  1,872 each  odd
+3, 6 and 7                                   ``core_clk``  1,871 each  odd
+1, 2, 4, 8 to 10 and 12 to 15                ``core_clk``  1,872 each  even
+16                                           ``hclk``      55          odd
+17                                           ``hclk``      57          even
 ===========================================  ============  ==========  ==========
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
@@ -334,30 +336,30 @@ fails the check as well.
 
 The table gives the margin of each kind of arc against sign-off in ps, positive where the
 view is the more pessimistic. The figures come from ``make check_handoff`` in run
-signoff-7. The arcs from ``hresetn`` to ``core_clk`` are not compared.
+signoff-9. The arcs from ``hresetn`` to ``core_clk`` are not compared.
 
 ========================  =====  ==============  ==============  ==============
 arcs                      count  SS              TT              FF
 ========================  =====  ==============  ==============  ==============
-setup                     208    -0.1 to +0.3    -0.2 to +0.2    0.0 to +0.1
-hold                      207    -0.3 to +6.2    -0.2 to +3.5    -0.2 to +1.8
-clock to output, late     317    0.0 to +0.8     0.0 to +0.8     0.0 to +0.5
-clock to output, early    317    -0.1 to +0.6    -0.1 to +0.5    0.0 to +0.5
-through, late             2      -0.1            0.0 to +0.1     +0.1
-through, early            2      +0.1            +0.1            0.0
+setup                     208    -0.1 to +0.4    -0.2 to +0.2    -0.1 to +0.2
+hold                      207    -0.3 to +8.1    -0.2 to +4.2    -0.2 to +0.1
+clock to output, late     317    +0.1 to +0.9    +0.1 to +0.7    0.0 to +0.7
+clock to output, early    317    -0.1 to +0.7    -0.1 to +0.4    -0.1 to +0.5
+through, late             2      0.0 to +0.1     0.0 to +0.2     +0.1
+through, early            2      0.0             0.0             0.0
 ========================  =====  ==============  ==============  ==============
 
 The check also holds each view's arcs against the port budgets, each at the worse end of the
 view's clock tree paths: input hold and output setup from the shortest path, the arrival that
 a chip balancing its clock to that path would give, and input setup and output hold from the
-longest. In the same run every arc meets its budget at every corner. The least margins are 2.2 ps of input hold at FF
-(``cell_data[110]``), 5.2 ps at SS and 5.4 ps at TT, and 13.2 ps of input setup at SS. The
-shortest path is a context memory's, since those memories are clocked ahead of the registers,
-28.3 ps before the registers' mean arrival at FF. A chip that balances its clock anywhere
-between the views' shortest and longest clock tree paths therefore meets the budgets, with
-little margin at the input hold of ``cell_data`` at FF.
+longest. In the same run every arc meets its budget at every corner. The least margins are
+4.8 ps of input hold at FF (``cell_data[31]``), 15.3 ps at SS and 9.9 ps at TT, and 20.6 ps
+of input setup at SS. The shortest path is a context memory's, since those memories are
+clocked ahead of the registers. A chip that balances its clock anywhere between the views'
+shortest and longest clock tree paths therefore meets the budgets, with the least margin at
+the input hold of ``cell_data`` at FF.
 
-The views of releases 1.1 to 1.3 carry the derate scaling, and those of release 1.0 lack it.
+The views of releases 1.1 to 1.4 carry the derate scaling, and those of release 1.0 lack it.
 As measured when the scaling was added (commit 075cd75), release 1.0's clock-to-output arcs
 are up to 34 ps short late and 32 ps long early at SS (FF: 21 and 20 ps), and its through
 arcs up to 3 ps, so a chip that times release 1.0 from its views must derate these arcs by 5%
