@@ -1115,8 +1115,10 @@ The moved gates land at different depths, and the earliest context memory gives 
 hand-off views' shortest clock tree path (below). So a context memory that leads the core
 clock registers' mean arrival by more than 27 ps early at FF or 57 ps late at SS, on the
 tree stage's placement estimates, gets a buffer ahead of its gate's clock pin, up to three.
-On the release layout 11 of the 16 got one (run signoff-7), which delays each by about
-13 ps at FF and 20 ps at SS.
+On release 1.3's layout 11 of the 16 got one (run signoff-7), which delays each by about
+13 ps at FF and 20 ps at SS. With the shared buffers of release 1.4 every context memory
+led by more, and all 16 got one to three, 32 in all (run signoff-9); the views' input hold
+at FF went from 2.2 to 4.8 ps.
 
 On run gate-4, timed by the flow at SS for setup and FF for hold, the memories and their
 gates stand as follows (late arrivals at SS, against a register mean of 441 ps):
