@@ -127,7 +127,9 @@ Known weaknesses:
   memories' lead on placement estimates, and the routed layout reads it a few ps larger
   (review finding G-7). A layout whose estimates drift further can fail `make
   check_handoff`, which is the check that shows it.
-- The 32 buffers ahead of the context gates and the 8 shared buffers switch in every cycle.
+- The 32 buffers ahead of the context gates and the 8 shared buffers switch in every cycle
+  (0.47 mW). Three of the 16 context memories have three buffers ahead of their gates, the
+  lead cap's most; a layout on which one needed a fourth would stop the tree stage.
 - The flow repairs hold to 5 ps at register ends, and sign-off reads +6.7 ps at FF. Flat
   timing of a chip read hold inside a block a few ps worse than the block alone, so the
   margin left for that is small.
