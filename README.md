@@ -65,8 +65,8 @@ The release's own targets, beside release 1.3's figures (run signoff-7):
 | hold buffers (own check) | at most 4,000 | 3,717 | 2,987 |
 | buffers and inverters added by the layout (own check) | at most 25,000 | 24,379 | 23,727 |
 | views' port budgets, least margin (`make check_handoff`) | at least 0 | 2.2 ps, input hold at FF | 4.8 ps, input hold at FF |
-| spare clusters, every cell within 50 um (floorplan check) | 20 gates and 2 flops within 100 um | none | 48 clusters, 46.0 um at worst, 30 gates and 3 flops |
-| revision bits on a tie of their own (floorplan check) | a spare of the other value within 20 um | none | 32 of 32, 0.2 um |
+| spare clusters (floorplan check) | one within 50 um of every cell, 20 gates and 2 flops within 100 um | none | 48 clusters, 46.0 um at worst, 30 gates and 3 flops at least |
+| revision bits (floorplan check) | a tie of its own each, with a spare of the other value within 20 um | none | 32 of 32, 0.2 um at most |
 | banks clocked, share of cycles (`make memory_access`) | their accesses | 10.64% | 3.70% |
 | memories' clock pins on the workload (`make memory_access`) | none | 13.79 mW | 9.38 mW |
 
