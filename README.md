@@ -95,7 +95,8 @@ Closed:
   trees with the memory gates, routing with no router violation, the ECO stage, GDS and
   hand-off views, which meet the port budgets (`make check_handoff`).
 - Power: 132.6 mW on the workload against the goal of 137.2 mW.
-- CI: `make check` from a clean clone with an empty home folder, `runs/runs.csv`.
+- CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 18
+  minutes beside the release run (run ci-18 on commit f02eae6).
 
 Open:
 
