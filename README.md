@@ -31,7 +31,10 @@ check_handoff` passes on them.
 
 Every figure is that of run `signoff-9` (`runs/signoff-9.rst`), which ran `make signoff` from
 an empty build folder in the working clone at commit 79c2123, and `make handoff
-check_handoff` on the same build.
+check_handoff` on the same build. Later commits change only documents and records. Run
+`release-1.4` (`runs/release-1.4.rst`) ran the same from a clean clone of the release commit
+f02eae6 with `build/` on a new empty folder: it rebuilt the same final DEF, sign-off's record
+check found every main figure as recorded, and `make check_handoff` passed.
 
 | target | specification | measured |
 |---|---|---|
@@ -221,6 +224,6 @@ checkout of their release commits with `build/` on an empty folder: 0cf7abf (1.0
 (1.1), a8b8a72 (1.2) and 9bb2390 (1.3). Their records are `runs/release-1.0.rst`,
 `runs/release-1.1.rst`, `runs/release-1.2.rst` and `runs/release-1.3-2.rst`; the earlier
 release 1.3 commit a738ddc, whose views fail the budget check, is recorded in
-`runs/release-1.3.rst`.
+`runs/release-1.3.rst`. Release 1.4's release commit is f02eae6 (`runs/release-1.4.rst`).
 
 The test command, which CI runs, is `make check`.
