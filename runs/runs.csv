@@ -115,3 +115,4 @@ signoff-8,779e64c,sign-off,,,,,0,,,"make signoff --record of release 1.4: SIGNOF
 signoff-9,79c2123,sign-off,13.9,,6.7,,0,20687,119651,"make signoff of release 1.4 with --record: SIGNOFF OPEN on the area goal alone (20,687 um2, spares 70.7 of it); power 132.61 mW (goal 137.2), setup +13.9 ps (goal 10), drop 1.13/1.31%, mutants 29/30 and 20/20, every own check passes (hold buffers 2,987, added 23,727, clock slew 56.2 ps); final DEF identical to spares-6; make handoff check_handoff passes on the same build (views' input hold 4.8 ps at FF at worst); runs/signoff-9.rst."
 ci-18,f02eae6,ECO,14.6,0.0,7.0,,0,,,"bash .ci/run from a clean clone with an empty home folder on release 1.4's commit, beside the release run: 7 of 7 steps in 18 minutes (function 263 s with bank_watch and memory_access, layout 495 s, early 262 s), both equivalence proofs EQUIVALENT, the spare verdicts of the floorplan check pass on the placed and final DEF."
 release-1.4,f02eae6,sign-off,13.9,,6.7,,0,20687,119651,"Release run from a clean clone of f02eae6: make signoff SIGNOFF OPEN on the area goal alone, record compared (16 of 16), final DEF and synthesized netlist identical to signoff-9, every own check passes (67 minutes); make handoff check_handoff passes every part, the views' input hold 4.8 ps at FF (15 minutes); runs/release-1.4.rst."
+ci-19,5c30f25,ECO,14.6,0.0,7.0,,0,,,"bash .ci/run from a clean clone with an empty home folder on the last commit, after the records and pictures of release 1.4: 7 of 7 steps in 13 minutes, the same flow figures as ci-18, both equivalence proofs EQUIVALENT."

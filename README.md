@@ -99,7 +99,8 @@ Closed:
   hand-off views, which meet the port budgets (`make check_handoff`).
 - Power: 132.6 mW on the workload against the goal of 137.2 mW.
 - CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps in 18
-  minutes beside the release run (run ci-18 on commit f02eae6).
+  minutes beside the release run (run ci-18 on commit f02eae6) and in 13 minutes on commit
+  5c30f25, after the release's records and pictures (run ci-19).
 
 Open:
 
