@@ -423,8 +423,8 @@ signoff_figures:
 	  --own $(OWN_FIGURES) | tee $(OWN_RUN)/signoff_figures.log
 
 # SIGN-OFF
-# Every stage is rebuilt from nothing: the release, and then the ECO in eco/ on its routed
-# database. The sign-off command runs on each configuration in turn, on a pinned number of
+# Every stage is rebuilt from nothing: the release, and then the ECO in eco/, if any, on its
+# routed database. The sign-off command runs on each configuration in turn, on a pinned number of
 # cores, which its peak memory allows beside nothing else. The own scripts run on each
 # layout even when the command fails, and each failure fails the target. After a change
 # that moves the main figures, SIGNOFF_FLAGS=--record (ECO_SIGNOFF_FLAGS for the ECO's
@@ -644,7 +644,7 @@ prove:
 # make check is the test command. Each step runs in its own make, so that one failure
 # does not hide the others, and the last line counts the steps that passed and failed.
 CI_DIR = build/$(DESIGN)/ci
-CI_STEPS = function synthesis layout flow floorplan early equivalence eco_function eco_layout eco_equivalence
+CI_STEPS = function synthesis layout flow floorplan early equivalence $(if $(ECO_PATCHES),eco_function eco_layout eco_equivalence)
 
 .PHONY: check $(addprefix ci_,$(CI_STEPS))
 

@@ -57,7 +57,7 @@
       "+test=first_packets",
       "+test=thresholds_timers",
       "+test=misframe",
-      "+test=commit_ranges"
+      "+test=commit_ranges +then=seq_zero"
     ]
   },
   "spec": "doc/plan.rst",

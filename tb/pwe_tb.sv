@@ -264,6 +264,31 @@ module pwe_tb;
   end
 
   // PACKET SCOREBOARD
+  // A test can watch a PW label, and the sequence number of each of its packets is then kept
+  // as the sink took it, apart from the model.
+  typedef struct {
+    int          label;
+    logic [15:0] seq;
+  } seen_seq_t;
+
+  bit        watched[int];
+  seen_seq_t seen_seqs[$];
+
+  function automatic void watch(input logic [19:0] label);
+    watched[int'(label)] = 1;
+  endfunction
+
+  function automatic void note_seq(input byte_queue_t packet);
+    int label;
+    if (packet.size() < 12) begin
+      return;
+    end
+    label = int'({packet[4], packet[5], packet[6][7:4]});
+    if (watched.exists(label)) begin
+      seen_seqs.push_back('{label, {packet[10], packet[11]}});
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     while (u_sink.done.size() > 0) begin
       string message;
@@ -271,6 +296,7 @@ module pwe_tb;
       longint cycle;
       packet = u_sink.done.pop_front();
       cycle = u_sink.done_cycle.pop_front();
+      note_seq(packet);
       message = model.check_packet(packet, cycle);
       if (message != "") begin
         fail(message);
@@ -507,6 +533,7 @@ module pwe_tb;
 
   initial begin
     int seed;
+    string next_name;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
@@ -519,6 +546,12 @@ module pwe_tb;
     core_reset(CORE_RESET_CYCLES);
     wait_init();
     u_tests.run(test_name);
+
+    // A second test can follow in the same run (+then=NAME), because the bench has at most
+    // twelve runs
+    if ($value$plusargs("then=%s", next_name)) begin
+      u_tests.run(next_name);
+    end
     finish();
   end
 
