@@ -231,9 +231,10 @@ The packet bus is a plain valid/ready bus (rules in the interface description). 
 expects the following of the traffic manager:
 
 - ``pkt_ready`` may change in any cycle and may stay low for any time. It feeds only a
-  register inside the block. While it is low the block holds its output beat, goes on taking
-  cells into the 2,048-slot buffer, refuses cells when the buffer is full (counted) and keeps
-  answering AHB accesses.
+  register inside the block. While it is low the block holds its output beat and keeps
+  answering AHB accesses. It goes on taking cells until the buffer is full, when it refuses
+  them (counted), or until the 256-entry descriptor queue is full, when ``cell_ready`` can
+  stay low until ``pkt_ready`` rises.
 - ``pkt_valid`` can fall between the beats of a packet, and packets are never interleaved.
 - A core reset of this block cuts a packet being sent, which then has no ``pkt_eop``. The
   traffic manager must drop a partial packet when this block's ``core_rst_n`` is asserted.
@@ -247,7 +248,8 @@ The cell bus is a valid/ready bus of four 128-bit beats a cell, beat 0 marked by
 block expects the following of the multiplexer:
 
 - A beat is taken in each cycle with ``cell_valid`` and ``cell_ready`` high. ``cell_ready``
-  can fall between the beats of a cell, so every beat must wait for it.
+  can fall between the beats of a cell, so every beat must wait for it. It can also stay low
+  for as long as the traffic manager holds ``pkt_ready`` low.
 - Every cell starts with ``cell_sop``. Beats out of place are dropped and counted, so a cell
   cut by a reset on either side costs that cell only.
 - The tag carries an 11-bit VC index (0 to 2,047) and the 6-bit framer port. Its reserved
