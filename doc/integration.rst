@@ -388,6 +388,11 @@ through, late             2      0.0 to +0.1     0.0 to +0.2     +0.1
 through, early            2      0.0             0.0             0.0
 ========================  =====  ==============  ==============  ==============
 
+The two through arcs run from ``hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp``, which a low
+``hresetn`` forces high and low directly. They are chip timing paths from the fabric's reset
+driver through the block to the registers that sample the AHB response, and the chip must
+time them with the 900 ps budgets at both ends.
+
 The check also holds each view's arcs against the port budgets, each at the worse end of the
 view's clock tree paths: input hold and output setup from the shortest path, the arrival that
 a chip balancing its clock to that path would give, and input setup and output hold from the

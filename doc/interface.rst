@@ -5,7 +5,8 @@ The block ``pwe`` has four groups of ports. The cell bus from the framer multipl
 packet bus to the traffic manager sit on the south edge, and the AHB-Lite control port, the
 clocks, the resets and the scan ports on the west edge. Everything on the cell and packet
 buses is timed on ``core_clk``, and the AHB port on ``hclk``. All outputs come from
-registers, and no output depends combinationally on an input.
+registers, except that ``hresetn`` low forces ``ahb_hreadyout`` high and ``ahb_hresp`` low
+directly, in the same ``hclk`` cycle.
 
 Ports
 -----
