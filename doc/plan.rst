@@ -150,8 +150,12 @@ operation closes the packet under the old configuration and clears the running s
 ``seq``. In cell modes the packet is sent with a sequence number. In SDU mode the stored
 cells are discarded and ``EV_SDU_DISCARD`` is counted, except for a ``discarding`` SDU, which
 was counted when it started to discard and stores nothing. Any other change writes the word
-and keeps the state. Traffic classes and the timer then apply from the packet's close and
-its next first cell respectively.
+and keeps the state. New traffic classes apply from the packet's close. The sweep judges a
+packet by the timer in force at its visit and the ``deadline`` set at its first cell. A
+packet opened under timer 0 therefore closes at the first visit after a timer is set (up to
+2048 ticks later if its signed 12-bit age has wrapped below zero), and an open packet whose
+timer is set to 0 waits for its count or last cell. A change from one non-zero timer to
+another applies from the next first cell.
 
 A commit never changes ``seq``. Only the table clear after a core reset (``seq = 1``) and an
 AHB write of state word 3 change it outside of sending packets, so changing a live VC's cell
