@@ -342,7 +342,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
        the packet continues. ``seq`` is never changed.
    * - commit that must close a packet while a descriptor is parked
      - Refused with ERROR and no change while the engine's parked descriptor register is full.
-       Software retries the word 3 write. Other AHB accesses continue.
+       Software retries the word 3 write. Other AHB accesses continue. A commit that ends a
+       discarding SDU queues nothing and is served.
    * - commit with a field out of range, and a cell or a sweep visit on one VC
      - Refused with ERROR before it reaches the engine, so it takes no engine operation. Cells
        and sweep visits before and after it see the old configuration: an open packet

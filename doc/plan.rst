@@ -130,7 +130,8 @@ when the traffic manager holds ``pkt_ready`` low for long.
 A commit that would have to close a packet, or queue a discard, while the register is full
 is refused. It changes nothing, the AHB write gets an ERROR response and software retries
 it. Other AHB operations, to this VC included, continue. Because the staging register keeps
-its words, a retry needs only the write of static word 3.
+its words, a retry needs only the write of static word 3. A commit that ends a
+``discarding`` SDU queues nothing and is served.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
