@@ -123,8 +123,9 @@ and BUSY get a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 - ``ahb_hsize`` other than ``3'b010`` or ``ahb_haddr[1:0]`` other than 0: a two-cycle ERROR
   and no effect.
 - Every other access holds ``ahb_hreadyout`` low while it crosses to the core and is served
-  there. The data phase lasts at most 25 ``hclk`` cycles, counted from the edge that samples
-  the address phase to the edge that samples ``ahb_hreadyout`` high.
+  there. The data phase lasts at most 25 ``hclk`` cycles with ``core_clk`` at 678 ps and
+  ``hclk`` at 2.0 ns or slower, counted from the edge that samples the address phase to the
+  edge that samples ``ahb_hreadyout`` high.
 - An ERROR response is two cycles, ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both
   high.
 - Read data is valid on ``ahb_hrdata`` in the cycle that ends the data phase with OKAY.

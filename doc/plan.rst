@@ -417,8 +417,11 @@ The return phase of the previous access is its ``xreq`` falling, seen in the cor
 cycles), and ``xack`` falling (up to 2 core cycles) and passing the ``hclk`` synchronizer. The
 core part (3.4 ns) ends before the second ``hclk`` edge, so the return costs at most one
 cycle beyond the end of the previous data phase. A data phase therefore never lasts more than
-25 ``hclk`` cycles (50 ns), and the testbench asserts that bound. Accesses with a bad size
-or alignment get a two-cycle ERROR at once and never reach the core.
+25 ``hclk`` cycles (50 ns), and the testbench asserts that bound. The table counts the
+core's 34.6 ns and 3.4 ns in ``hclk`` cycles of 2.0 ns. A slower ``hclk`` covers them in as
+many cycles or fewer, so the bound holds with ``core_clk`` at 678 ps and ``hclk`` at 2.0 ns
+or slower. Accesses with a bad size or alignment get a two-cycle ERROR at once and never
+reach the core.
 
 Counters and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,8 +464,9 @@ reset by two cycles and can shorten it by one, and while it is asserted every pi
 has no reset on its data must drain, the deepest being the five-stage bank read path. So
 ``8 >= 1 + 5`` with two cycles of margin.
 
-``hresetn`` must be low for at least 32 ``hclk`` cycles (64 ns). The core half of the
-crossing is then held in reset for at least ``64 / 0.678 - 1 = 93`` core cycles. That
+``hresetn`` must be low for at least 32 ``hclk`` cycles, which is 64 ns or more with ``hclk``
+at 2.0 ns or slower. The core half of the crossing is then held in reset for at least
+``64 / 0.678 - 1 = 93`` core cycles. That
 covers the longest context access an engine can hold (we allow 64 core cycles against the 40
 of the issue rules), so an answer from before the reset has come and gone before the core
 half can take a new request. It also covers the ``xack`` return on ``hclk`` (3 core cycles
