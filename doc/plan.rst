@@ -518,7 +518,8 @@ joins the register clock tree, so a macro and the registers around it see about 
 insertion delay and the budgets below hold without a separate macro tree. The 16 context
 memories are the exception: each gate hangs two tree levels above its leaf, so that its
 memory is clocked about one buffer ahead of the registers (section "Area and power").
-Every macro input needs 50 ps of hold at every corner.
+Every macro input needs 50 ps of hold at every corner, by the kit's typical view (section
+"Memory views").
 
 =====================  ==========================  ==========================================
 memory                 gate enable, func           scan shift
@@ -539,8 +540,8 @@ From release 1.4 the model takes the core cycle of each edge from the simulation
 the bench's core clock period (``+period_ns``, which every bench run is given), and a bench
 without that period is told once that no read is judged. Each bank's gate is then enabled by
 its access alone. On the workload the banks are clocked in 3.70% of the cycles, their
-accesses, against 10.64%, and their clock pins draw 2.35 mW by the access counts against
-6.76 mW (run watch-3).
+accesses, against 10.64%, and their clock pins draw an estimated 2.35 mW by the access
+counts against 6.76 mW (run watch-3).
 
 Scan
 ----
@@ -767,10 +768,10 @@ The first grid had M5 and M6 at 10.8 um and M8 and M9 at 25 um, with memory stra
 Fed at the bumps it dropped 6.5% on both rails (run route-6). The worst pins were leaf clock
 buffers (x16f) at the ends of the engine row's channels, then 13.7 um wide, where one M5
 strap of each net left rails running up to 10 um to the buffer. The small queue memories,
-which draw 5.6 mW each, came next. The denser M5 and M6 shorten the rail ends and feed the
-memories, and the denser M8 and M9 spread each bump's current over more straps. The figures
-below are the flow's drop estimate (``make ir_estimate``), which does not replace the
-sign-off analysis.
+which draw an estimated 5.6 mW each, came next. The denser M5 and M6 shorten the rail ends
+and feed the memories, and the denser M8 and M9 spread each bump's current over more straps.
+The figures below are the flow's drop estimate (``make ir_estimate``), which does not
+replace the sign-off analysis.
 
 ==========================================  ========  ===============  ===============
 grid                                        run       VDD              VSS
@@ -816,6 +817,28 @@ The tightest stages are the wire-limited bank command (558 ps for 350 um, 1.6 ps
 the SRAM capture stages (393 ps). Routed slack for each bank's read path is measured after
 routing at SS with no multicycle or false path on those paths, and is given for each bank in
 the floorplan note, section "Bank placement".
+
+Memory views
+~~~~~~~~~~~~
+
+The kit gives each of the four memories a single Liberty view, at typical conditions (0.7 V,
+25 C, operating conditions ``tt_1.0_25.0``). It has a clock-to-output of 218 ps and 50 ps of
+setup and hold whatever the slew and load, and charges 1.345 pJ on each clock edge. The flow
+and sign-off read that view at SS, TT and FF alike. The constraints derate the memories'
+delays by 10% (1.10 late, 0.90 early) against the 5% of the standard cells, and do not derate
+their setup and hold.
+
+The kit's scan flop (``SDFHx1_ASAP7_75t_R``) is 1.47 times slower at SS than at TT, and at
+FF takes 0.72 of its TT delay, in clock to ``QN`` at a 20 ps clock slew and 1.44 fF, rise and
+fall together. A real memory that slowed as much would lose about 80 ps more at SS than the
+derate allows (218 ps x 0.37), so the margins of the paths into and out of the memories may
+be much smaller on real memories than on these views. The views' power is an abstract
+figure too, not a compiled memory's. Every figure that depends on the memories' timing or
+power is therefore an estimate, and the documents mark it so: setup and hold slack where
+memory paths are among those timed, the bank read slack and the memory stages' slacks, the
+block's power and the drop, which takes that power. The integration notes ask the chip to
+time these paths again, and recompute the power, with the real memories' views at each
+corner.
 
 Spare cells
 -----------
@@ -926,7 +949,7 @@ Area and power
 --------------
 
 Release 1.1's layout holds 145,350 standard cells (22,797 um2) against 93,604 synthesized,
-and its cells draw 40.2 mW of the 269.2 mW at TT on the workload (run cells-1). The
+and its cells draw 40.2 mW of an estimated 269.2 mW at TT on the workload (run cells-1). The
 function of 1.2 is 1.1's, so every saving must come from what the layout adds. The tables
 below give each cause as measured on 1.1, the fix at that cause, and our estimate for the
 first 1.2 layout. The trial runs area-0 to area-4 each changed one or two things in the 1.1 flow,
@@ -979,12 +1002,12 @@ here:
   constraints' 8 ps, so that 8 ps stays in hand there. Sign-off's target is zero.
 - The context memories are clocked early. On the combined layout of run area-5, 1,768 of
   the memories' hold cells stood on the data pins of the 16 context memories, which each
-  engine writes from registers a few um away, while those pins had 123 ps or more of setup
-  at SS. After clock tree synthesis each context memory gets a clock buffer of its own
-  beside its clock pin, fed from the tree net two levels above its leaf, so that it leads
-  its registers by about one buffer (run area-12). The context write paths pay for it in
-  setup and the context read gains it. Feeding the pins from the upper net directly put up
-  to 24 tree pins over the clock-path slew limit (runs area-10 and area-11), and three
+  engine writes from registers a few um away, while those pins had an estimated 123 ps or
+  more of setup at SS. After clock tree synthesis each context memory gets a clock buffer of
+  its own beside its clock pin, fed from the tree net two levels above its leaf, so that it
+  leads its registers by about one buffer (run area-12). The context write paths pay for it
+  in setup and the context read gains it. Feeding the pins from the upper net directly put
+  up to 24 tree pins over the clock-path slew limit (runs area-10 and area-11), and three
   levels put three (run area-13).
 
 Setup rebuffering
@@ -1030,7 +1053,8 @@ inverters added by the layout, so the area goal and both bars were projected mis
 power (37.2 mW of cells against the 35.0 mW that the goal leaves) rested on no workload run.
 
 The combined layouts then measured as follows, with the flow's own setup and hold and, where
-run, sign-off's power on the workload:
+run, sign-off's power on the workload. Power, setup and hold are estimates on the memory
+views (section "Memory views").
 
 =========================  =========  =========  =========  =========  ===========
 figure                     1.1        area-5     area-12    goal       bar
@@ -1047,12 +1071,12 @@ hold at FF, flow (ps)      10.2       7.2        8.1
 
 Run area-5 is every change above but the early context clocks, with 16 ps at the memory
 clock pins. The 1.1 counts of added buffers and inverters are taken against the netlist
-that 1.1 was built from. Sign-off read area-12 at +9.1 ps of setup, so the ECO stage now aims
-at 12 ps, which cost no area (run area-18), and the release layout reads +14.5 ps at sign-off
-(run signoff-4). The goals on cell area and power stay open, with their causes, in
-``tb/pending``: the flops and the synthesized logic are 86% of the cell area, and the flops
-and the tree's leaves draw 25.8 of the cells' 38.2 mW. The trees that drew less broke the
-clock-path slew limit (runs area-17 and area-20).
+that 1.1 was built from. Sign-off read area-12 at an estimated +9.1 ps of setup, so the ECO
+stage now aims at 12 ps, which cost no area (run area-18), and the release layout reads an
+estimated +14.5 ps at sign-off (run signoff-4). The goals on cell area and power stay open,
+with their causes, in ``tb/pending``: the flops and the synthesized logic are 86% of the
+cell area, and the flops and the tree's leaves draw 25.8 of the cells' 38.2 mW. The trees
+that drew less broke the clock-path slew limit (runs area-17 and area-20).
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
@@ -1064,7 +1088,8 @@ was 142.8 mW of the 148.1 mW that sign-off gave the memories' views on the workl
 release-1.2), with 4.6 mW of leakage and 0.6 mW on the other pins. Compiled memories
 usually charge little for a cycle without ``ce``, so on them the saving would be far
 smaller than on these views. The 81 mW that sign-off adds as the specification's memory
-power does not depend on activity and stays.
+power does not depend on activity and stays. Every power figure of this section rests on
+these views and is an estimate (section "Memory views").
 
 The access rates come from counters bound into the wrappers on the bench's workload run
 (``make memory_access``, run access-1), over all 40,350 cycles of the run, reset and table
@@ -1138,7 +1163,8 @@ led by more, and all 16 got one to three, 32 in all (run signoff-9); the views' 
 at FF went from 2.2 to 4.8 ps.
 
 On run gate-4, timed by the flow at SS for setup and FF for hold, the memories and their
-gates stand as follows (late arrivals at SS, against a register mean of 441 ps):
+gates stand as follows (late arrivals at SS, against a register mean of 441 ps). The data
+columns are estimates on the memory views.
 
 ==========  ===========  ==========  =========  =========  ==========  ==========  ==========
 memory      clock pin    gate clock  enable     data in    data out    data in     enable
@@ -1157,16 +1183,17 @@ through the engine's issue and write-back logic and the core reset, the link ena
 the OR of the eight engines' link requests and the chain grant, the free list's through its
 grant and pop, and the queue's through the store and read logic. The link enable is the
 tightest, at 58.1 ps. Every memory's gate clock comes 51 to 66 ps before its memory's, the
-gate and its buffer, which the enables pay for. The bank read path's worst stage is 98.9 ps
-(bank 1, from the macro to the pair register), against 72.5 ps on release 1.2, where the
-stage from the west lower row register to the builder was the worst. That stage now has
-108.9 ps, and the macro stages range from 98.9 to 200.3 ps against 109.3 to 235.2 ps. The
-context loop, from the memory through the capture register, has 185.8 ps. Hold at the
-memory inputs is at least 18.3 ps at FF after repair, in both modes. The clock-path slew is
-at most 52.0 ps at SS, on the trunk, and the moved context gates' pins read at most 54.9 ps
-on placement estimates. The drop falls with the power, since the grid and bumps are
-unchanged: 1.10% on VDD and 1.16% on VSS at sign-off (run signoff-6), and 1.14% and 1.19%
-on the release layout, whose clock-path slew is at most 53.0 ps at SS (run signoff-7).
+gate and its buffer, which the enables pay for. The bank read path's worst stage is an
+estimated 98.9 ps (bank 1, from the macro to the pair register), against 72.5 ps on release
+1.2, where the stage from the west lower row register to the builder was the worst. That
+stage now has 108.9 ps, and the macro stages range from an estimated 98.9 to 200.3 ps
+against 109.3 to 235.2 ps. The context loop, from the memory through the capture register,
+has an estimated 185.8 ps. Hold at the memory inputs is at least an estimated 18.3 ps at FF
+after repair, in both modes. The clock-path slew is at most 52.0 ps at SS, on the trunk, and
+the moved context gates' pins read at most 54.9 ps on placement estimates. The estimated
+drop falls with the power, since the grid and bumps are unchanged: 1.10% on VDD and 1.16% on
+VSS at sign-off (run signoff-6), and 1.14% and 1.19% on the release layout, whose clock-path
+slew is at most 53.0 ps at SS (run signoff-7).
 
 The context memories' lead also gives the hand-off views their shortest clock tree path.
 Without the buffers above it lay about 60 ps before the registers' mean arrival at SS, the
