@@ -201,8 +201,9 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off power analysis (run signoff-9) gives the block 132.6 mW at TT on the workload,
-against 137.2 mW in release 1.3 and 267.3 mW in release 1.2. Of it, 81.0 mW is the
+The sign-off power analysis (run signoff-9) gives the block an estimated 132.6 mW at TT on
+the workload, against 137.2 mW in release 1.3 and 267.3 mW in release 1.2, estimated alike
+on the kit's memory views (specification, section "Memory views"). Of it, 81.0 mW is the
 specification's figure for the memories, 3.0 mW for each ``256x256`` and ``2048x39`` memory
 and 1.5 mW for each ``256x128`` and ``256x64`` memory, which does not depend on activity. The
 memories' Liberty views draw 14.3 mW, of which 4.6 mW is leakage, and the standard cells
@@ -213,7 +214,8 @@ workload that accesses the memories more often, or the real memories' own figure
 the memories' share well away from these. Each memory clocked in every cycle would add
 3.97 mW on these views.
 
-The sign-off drop analysis takes the instance power of that analysis.
+The sign-off drop analysis takes the instance power of that analysis, so its figures are
+estimates as well.
 
 ======  ===========  =================  ==================
 rail    static drop  worst drop (mV)    limit
@@ -314,6 +316,14 @@ Hand-off views
 The Makefile builds all views from a clean checkout. The memories in the kit are stand-ins
 with no layout, so the GDS holds each of the 36 memories as its outline only (layer 235/0).
 The chip must merge the real memories' layout into those cells before its DRC and LVS.
+
+The memories' timing and power views are stand-ins as well, one typical view read at every
+corner, so every figure of these notes through the memories is an estimate (specification,
+section "Memory views"). The chip must time the block's paths into and out of the memories
+again with the real memories' Liberty views at each corner, from the hand-off netlist,
+extraction and constraints, with the derate that those views call for in place of the 10%
+on the stand-ins. It must also compute the block's power and drop again with the real
+memories' power.
 
 .. list-table::
    :header-rows: 1
