@@ -66,7 +66,7 @@ memory's read data to its pair register, and the pair, row and builder data regi
 its route (``scripts/bank_read_slack.tcl``). The locations and slacks below come from the
 run named in the table's title.
 
-.. table:: Bank placement and read slack, run signoff-9 (commit 79c2123)
+.. table:: Bank placement and estimated read slack, run signoff-9 (commit 79c2123)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)
@@ -94,7 +94,8 @@ with 77.9 ps, on the stage from the west half's lower row register to the builde
 register, as in release 1.2 (72.5 ps) and 1.3 (83.4 ps). The stage from a memory's read data
 to its pair register has 92.9 ps or more (bank 12). The memories are clocked through their
 gates and a buffer each, and the farthest banks are not the tightest, because the pair and
-row registers split each return.
+row registers split each return. These slacks are estimates, since the memories are timed on
+the kit's typical view (specification, section "Memory views").
 
 Pins
 ----
