@@ -41,22 +41,25 @@ the comparison scripts and `tb/pending`, which gained the port row after that ru
 
 | target | specification | release 1.4 layout | release 1.5 (ECO 2) |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 678 ps, slack at least 0 | +13.9 ps | +15.6 ps |
-| hold at SS, TT and FF | slack at least 0 | +6.7 ps (FF) | +6.9 ps (FF) |
+| core clock, setup at SS, 5% OCV | 678 ps, slack at least 0 | +13.9 ps, estimate | +15.6 ps, estimate |
+| hold at SS, TT and FF | slack at least 0 | +6.7 ps (FF), estimate | +6.9 ps (FF), estimate |
 | fabric clock, scan shift at 10 ns | both modes, every corner | met (36 of 36) | met (36 of 36) |
 | port budgets | 270, 305, 340 and 900 ps against the mean clock arrival | met | met |
 | every port meets a buffer first (sign-off, electrical) | all ports | met | **12 AHB data ports, open** |
 | throughput | at most 4.0 core cycles a cell | 4.000 | 4.000 |
-| static IR drop from the bumps | 3% a rail | VDD 1.13%, VSS 1.31% | VDD 1.13%, VSS 1.31% |
+| static IR drop from the bumps | 3% a rail | VDD 1.13%, VSS 1.31%, estimate | VDD 1.13%, VSS 1.31%, estimate |
 | outline | fixed at RTL freeze | 529.362 x 313.470 um | unchanged |
 | cells | about 85,000 | 93,547 synthesized, 119,651 routed | 119,651, none added |
 | router violations, DRC, LVS | none, no class beyond a stock block's, clean | 0, pass, pass | 0, pass, pass |
 | testbench, coverage, mutants | every run, sign-off bars | pass, 99.5% and 99.3%, 29 of 30 | pass, 99.5% and 99.3%, 29 of 30 and 20 of 20 in control |
-| bank read path, each bank (own check) | 5 cycles, no multicycle | worst +77.9 ps | worst +77.9 ps |
+| bank read path, each bank (own check) | 5 cycles, no multicycle | worst +77.9 ps, estimate | worst +77.9 ps, estimate |
 | clock-path slew, every tree pin (own check) | 60 ps, each corner and mode | 56.2, 45.5, 44.7 ps at SS, TT, FF | 56.2, 45.5, 44.7 ps at SS, TT, FF |
 | scan (own check) | full scan, 18 chains | all 18 shift, every `scan_out` known after reset | the same |
-| drop estimate at the feed points (own check) | 3% a rail | not run on this layout | VDD 1.19%, VSS 1.40% |
+| drop estimate at the feed points (own check) | 3% a rail | not run on this layout | VDD 1.19%, VSS 1.40%, estimate |
 | hand-off views (`make check_handoff`) | read alone, within the port budgets | pass, least 4.8 ps (input hold at FF) | pass, least 4.8 ps (input hold at FF) |
+
+A figure marked estimate rests on the kit's typical-only memory views or their power
+(specification, section "Memory views").
 
 ECO 2's own targets (`signoff/pwe_eco.toml`, set before the first run) and the release's:
 
@@ -64,8 +67,8 @@ ECO 2's own targets (`signoff/pwe_eco.toml`, set before the first run) and the r
 |---|---|---|
 | cells added, removed, moved, resized (sign-off goals) | at most 0 each | 0 in the layout; the frozen check counts **4 added and 2 removed** for tie cells that gained or lost their one connection (`tool:` rows) |
 | nets rerouted (sign-off goal) | at most 100 | 40 |
-| setup at SS (sign-off goal) | at least +10 ps | +15.6 ps |
-| power at TT, workload (sign-off goal) | at most 137.2 mW | 132.6 mW |
+| setup at SS (sign-off goal) | at least +10 ps | +15.6 ps, estimate |
+| power at TT, workload (sign-off goal) | at most 137.2 mW | 132.6 mW, estimate |
 | masks that change | M1 to M4 and V1 to V4 | M1 to M4, V1 to V4, and M5 and V4 for one net (39.6 um of M5, two VIA45) |
 | base layers, ports, pins, pin order, outline, clock tree (frozen check) | as release 1.4 | as release 1.4 (17 of 17 items) |
 | spares (floorplan check) | those used named, the plan's verdicts on those left | 20 used; 14 free gates within 100 um of the corner's least served cell, **open** |
@@ -139,6 +142,11 @@ Known weaknesses of ECO 2:
 
 Known weaknesses carried from release 1.4:
 
+- The memories are timed on one typical view at every corner, with a 10% derate, and their
+  power is that view's abstract figure, so setup, hold, the bank read slack, power and the
+  drop are estimates. Real memories may leave much smaller margins at SS. The chip must time
+  the memory paths again, and compute power again, with the real memories' views
+  (integration notes, section "Hand-off views").
 - The tree builder balances the tree against the memory gates' branches, each a gate and a
   buffer, so the registers' mean insertion delay at SS is 439 ps against 380 ps in
   release 1.2, and the chip's clock must be balanced against that (integration notes,
@@ -164,9 +172,9 @@ Known weaknesses carried from release 1.4:
 - The 32 buffers ahead of the context gates and the 8 shared buffers switch in every cycle
   (0.47 mW). Three of the 16 context memories have three buffers ahead of their gates, the
   lead cap's most; a layout on which one needed a fourth would stop the tree stage.
-- The flow repairs hold to 5 ps at register ends, and sign-off reads +6.7 ps at FF. Flat
-  timing of a chip read hold inside a block a few ps worse than the block alone, so the
-  margin left for that is small.
+- The flow repairs hold to 5 ps at register ends, and sign-off reads an estimated +6.7 ps
+  at FF. Flat timing of a chip read hold inside a block a few ps worse than the block alone,
+  so the margin left for that is small.
 - The routed clock trunks came within 4 ps of the 60 ps clock-path limit at SS (56.2 ps),
   after the ECO stage sized two clock gates up from its aim of 57 ps.
 - Each spare flop's clock pin is on the clock net of its nearest register, up to 53 um
