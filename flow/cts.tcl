@@ -263,32 +263,95 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach inst [$block getInsts] {
-  if {![string match ${spare_prefix}*_flop [$inst getName]]} {
-    continue
-  }
+# Nets of the nearest registers, nearest first, one entry a net
+proc spare_clock_candidates {inst} {
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance inf
-  foreach entry $leaf_registers {
+  set distances {}
+  foreach entry $::leaf_registers {
     lassign $entry net register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    lappend distances [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $net]
+  }
+  set candidates {}
+  set seen {}
+  foreach entry [lsort -integer -index 0 $distances] {
+    lassign $entry distance net
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend candidates $entry
+    if {[llength $candidates] == $::spare_clock_candidates} {
+      break
     }
   }
+  return $candidates
+}
+
+proc move_spare_clock {inst net} {
   set clock_pin [$inst findITerm CLK]
-  set tie_net [$clock_pin getNet]
-  $tie_net setDoNotTouch 0
+  set old [$clock_pin getNet]
+  set held [list $old [$old isDoNotTouch] $net [$net isDoNotTouch]]
+  $old setDoNotTouch 0
+  $net setDoNotTouch 0
   $inst setDoNotTouch 0
   $clock_pin disconnect
-  $clock_pin connect $best
+  $clock_pin connect $net
   $inst setDoNotTouch 1
-  $tie_net setDoNotTouch 1
-  puts [format "%s clocked from %s, %.1f um from its nearest register" [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  foreach {each state} $held {
+    $each setDoNotTouch $state
+  }
+}
+
+proc net_clock_slew {net} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}*_flop [$inst getName]]} {
+    lappend spare_flops $inst
+    move_spare_clock $inst [lindex [spare_clock_candidates $inst] 0 1]
+  }
 }
 estimate_parasitics -placement
+
+# A flop far from every register can take a gated net over the clock path limit, since
+# the gate drives its registers with no buffer below it, and the largest gate can take no
+# larger size after routing (run layout-3, 65.3 ps at SS at a flop 79 um away).
+# Such a flop goes to the next nearest net whose pins stay under spare_clock_slew on
+# placement estimates, or else to the net that reads the least.
+foreach inst $spare_flops {
+  set candidates [spare_clock_candidates $inst]
+  set first [lindex $candidates 0 1]
+  set best_slew [net_clock_slew $first]
+  set best $first
+  set best_distance [lindex $candidates 0 0]
+  if {$best_slew > $spare_clock_slew} {
+    foreach entry [lrange $candidates 1 end] {
+      lassign $entry distance net
+      move_spare_clock $inst $net
+      estimate_parasitics -placement
+      set slew [expr {max([net_clock_slew $net], [net_clock_slew $first])}]
+      if {$slew < $best_slew} {
+        set best $net
+        set best_slew $slew
+        set best_distance $distance
+      }
+      if {$slew <= $spare_clock_slew} {
+        break
+      }
+    }
+    move_spare_clock $inst $best
+    estimate_parasitics -placement
+    set best_slew [net_clock_slew $best]
+  }
+  puts [format "%s clocked from %s, %.1f um from its nearest register, %.1f ps at its net's pins" \
+    [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}] $best_slew]
+}
 
 source flow/memory_lead.tcl
 
