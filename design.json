@@ -55,7 +55,7 @@
       "+test=ahb_stall",
       "+test=reconfig",
       "+test=first_packets",
-      "+test=thresholds_timers",
+      "+test=thresholds_timers +then=no_timer_fill",
       "+test=misframe",
       "+test=commit_ranges +then=seq_zero"
     ]

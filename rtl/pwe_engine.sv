@@ -356,6 +356,7 @@ module pwe_engine #(
   logic        clp_refused;
   logic        refuse_clp;
   logic        refuse_buffer;
+  logic        refuse_close;
   logic        store;
   logic        sdu_abort;
   logic        close_count;
@@ -402,6 +403,10 @@ module pwe_engine #(
   assign close_count = store & mode_cells & count_reached;
   assign sdu_end = store & mode_sdu & cell_last;
 
+  // A refused cell sends the open packet of a cell-mode VC as a timer close does. Without
+  // it a VC with timer 0 keeps its slots while every later cell is refused.
+  assign refuse_close = mode_cells & (refuse_clp | refuse_buffer) & run.open;
+
   // Sweep and commit outcomes
   assign sweep_close = op_sweep & expired & ~mode_off;
   assign commit = op_access & op_write & ~op_table;
@@ -409,9 +414,9 @@ module pwe_engine #(
   assign commit_refused = commit_close & run.open & desc_full;
 
   // Actions
-  assign push = close_count | sdu_end | (sdu_abort & run.open) | sweep_close | (commit_close & run.open & ~desc_full);
+  assign push = close_count | sdu_end | (sdu_abort & run.open) | refuse_close | sweep_close | (commit_close & run.open & ~desc_full);
   assign discard = mode_sdu & (sdu_abort | sweep_close | commit_close);
-  assign clear = close_count | sdu_end | sdu_abort | (sdu_skip & cell_last) | sweep_close | (commit_close & ~commit_refused);
+  assign clear = close_count | sdu_end | sdu_abort | refuse_close | (sdu_skip & cell_last) | sweep_close | (commit_close & ~commit_refused);
   assign state_write = store | clear | (op_access & op_write & op_table);
 
   // CRC advance over one cell, from the preset at an SDU's first cell

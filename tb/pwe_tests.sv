@@ -21,6 +21,7 @@ module pwe_tests;
       "reconfig": reconfig();
       "first_packets": first_packets();
       "thresholds_timers": thresholds_timers();
+      "no_timer_fill": no_timer_fill();
       "misframe": misframe();
       "commit_ranges": commit_ranges();
       "seq_zero": seq_zero();
@@ -960,7 +961,9 @@ module pwe_tests;
     return 1;
   endfunction
 
-  // Completes each open packet with fresh cells, so that every refused cell is accounted for
+  // Completes each open packet with fresh cells, so that every refused cell is accounted for.
+  // A VC whose packet a refusal closed can hold refused cells and no open packet, and gets a
+  // whole packet.
   task automatic fill_open(input vc_list_t vcs);
     int ids[$];
     foreach (vcs[index]) begin
@@ -970,7 +973,7 @@ module pwe_tests;
     foreach (vcs[index]) begin
       int cells;
       cells = control.value_of[ids[index]][31:24];
-      if (cells > 0) begin
+      if (cells > 0 || pwe_tb.model.vcs[vcs[index]].stream.size() > 0) begin
         repeat (pwe_tb.model.vcs[vcs[index]].cfg.cell_count - cells) begin
           pwe_tb.send_cell(vcs[index], 3'b000, 0, 0);
         end
@@ -985,6 +988,133 @@ module pwe_tests;
       end
     end
   endtask
+
+  // CELL MODES WITHOUT A TIMER OVER THE WHOLE BUFFER
+  // From reset, 80 VCs in modes 1 and 2 with 28-cell packets and timer 0 get 26 rounds of one
+  // cell each, 32 cells more than the buffer holds, and then two more rounds. Packets must
+  // leave, a VC whose cell was refused and another VC must store cells again, and every slot
+  // must come back once the last open packets are closed.
+  task automatic no_timer_fill();
+    vc_list_t vcs;
+    vc_list_t others;
+    vc_list_t closed;
+    int other;
+    int ids[$];
+    int matched;
+    int held;
+    logic [31:0] refused;
+    logic [31:0] packets;
+    logic [31:0] free;
+    logic [31:0] cells_before;
+    logic [31:0] cells_after;
+    logic [31:0] refused_after;
+
+    pwe_tb.core_reset(pwe_tb.CORE_RESET_CYCLES);
+    pwe_tb.wait_init();
+    vcs = pick_vcs(80);
+    others = pick_other_vcs(1, vcs);
+    other = others[0];
+    foreach (vcs[index]) begin
+      pwe_tb.configure(vcs[index], pwe_tb.make_cfg(vcs[index], index % 2 == 0 ? MODE_N_TO_ONE : MODE_ONE_TO_ONE,
+                                                   28, 0, 0));
+      pwe_tb.model.allow_refusals(vcs[index], 1);
+    end
+    pwe_tb.configure(other, pwe_tb.make_cfg(other, MODE_N_TO_ONE, 1, 0, 0));
+    pwe_tb.ahb_sync();
+    pwe_tb.idle_quiet = 3000;
+
+    // 26 rounds
+    rounds(vcs, 26);
+    pwe_tb.wait_idle(100000);
+    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_NO_BUFFER), refused);
+    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_PACKET_OUT), packets);
+    $display("no timer, 26 rounds: %0d cells refused, %0d packets out", refused, packets);
+    if (refused == 0) begin
+      pwe_tb.fail("no cell refused in 26 rounds over the buffer");
+    end
+    if (packets == 0) begin
+      pwe_tb.fail("no packet left after the buffer ran out");
+    end
+    pwe_tb.check_counters("after 26 rounds without a timer");
+
+    // VCs left with no open packet had it closed by a refused cell
+    foreach (vcs[index]) begin
+      ids.push_back(pwe_tb.post_fetch(TABLE_STATE + 18'(16 * vcs[index] + 12), "open flag"));
+    end
+    pwe_tb.ahb_sync();
+    foreach (vcs[index]) begin
+      if (control.value_of[ids[index]][0] == 1'b0) begin
+        closed.push_back(vcs[index]);
+      end
+    end
+    $display("no timer, 26 rounds: %0d VCs closed by a refused cell", closed.size());
+    if (closed.size() == 0) begin
+      pwe_tb.fail("no open packet closed by a refused cell");
+    end
+
+    // Two more rounds. Once drained, no VC holds more than their two cells, and every other
+    // slot is free.
+    rounds(vcs, 2);
+    pwe_tb.wait_idle(100000);
+    ids.delete();
+    foreach (vcs[index]) begin
+      ids.push_back(pwe_tb.post_fetch(TABLE_STATE + 18'(16 * vcs[index] + 4), "open cells"));
+    end
+    pwe_tb.ahb_sync();
+    held = 0;
+    foreach (vcs[index]) begin
+      held += control.value_of[ids[index]][31:24];
+    end
+    pwe_tb.fetch(REG_FREE_SLOTS, free);
+    $display("no timer, 28 rounds: %0d cells held, FREE_SLOTS %0d", held, free);
+    if (held > 2 * vcs.size() || free != SLOTS - held) begin
+      pwe_tb.fail($sformatf("FREE_SLOTS %0d with %0d cells held after the traffic drained", free, held));
+    end
+
+    // One cell each to a VC that had a cell refused and to another VC
+    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_NO_BUFFER), refused);
+    matched = pwe_tb.model.packets_matched;
+    pwe_tb.send_cell(other, 3'b000, 0, 0);
+    pwe_tb.wait_idle(20000);
+    if (pwe_tb.model.packets_matched != matched + 1) begin
+      pwe_tb.fail($sformatf("VC %0d sent %0d packets for one cell after the buffer ran out", other,
+                            pwe_tb.model.packets_matched - matched));
+    end
+    if (closed.size() > 0) begin
+      pwe_tb.fetch(TABLE_STATE + 18'(16 * closed[0] + 4), cells_before);
+      pwe_tb.send_cell(closed[0], 3'b000, 0, 0);
+      pwe_tb.wait_idle(20000);
+      pwe_tb.fetch(TABLE_STATE + 18'(16 * closed[0] + 4), cells_after);
+      if (cells_after[31:24] != (cells_before[31:24] + 1) % 28) begin
+        pwe_tb.fail($sformatf("VC %0d holds %0d cells after one more to %0d", closed[0],
+                              cells_after[31:24], cells_before[31:24]));
+      end
+    end
+    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_NO_BUFFER), refused_after);
+    if (refused_after != refused) begin
+      pwe_tb.fail($sformatf("%0d cells refused after the buffer drained", refused_after - refused));
+    end
+
+    // Closing the open packets gives back every slot
+    vcs.push_back(other);
+    pwe_tb.close_all(vcs);
+    pwe_tb.model.settle_refusals();
+    pwe_tb.fetch(REG_FREE_SLOTS, free);
+    if (free != SLOTS) begin
+      pwe_tb.fail($sformatf("FREE_SLOTS %0d with every packet closed", free));
+    end
+    pwe_tb.idle_quiet = 200;
+    wrap_up(vcs);
+  endtask
+
+  // One cell to each VC in turn, back to back
+  function automatic void rounds(input vc_list_t vcs, input int count);
+    repeat (count) begin
+      foreach (vcs[index]) begin
+        pwe_tb.send_cell(vcs[index], 3'b000, 0, 0);
+      end
+    end
+  endfunction
 
   // FRAMING, TAGS, OAM CELLS AND THE REGISTER MAP
   task automatic misframe();
