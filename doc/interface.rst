@@ -105,9 +105,10 @@ The tunnel entry has ``S = 0`` and the PW entry ``S = 1``. The cell layouts, the
 word fields and the sequence rules are given in the specification, sections "Cell modes and
 packet formats" and "Control word".
 
-A cell-mode packet has ``n = 1`` to ``cell_count`` cells (fewer when the timer or a commit
-closes it), so N-to-one packets are 64 to 1,468 bytes and one-to-one packets 61 to 1,384
-bytes. SDU packets are 13 to 9,220 bytes (``L`` from 1 to ``192 * 48 - 8 = 9,208``).
+A cell-mode packet has ``n = 1`` to ``cell_count`` cells (fewer when the timer, a refused
+cell or a commit closes it), so N-to-one packets are 64 to 1,468 bytes and one-to-one
+packets 61 to 1,384 bytes. SDU packets are 13 to 9,220 bytes (``L`` from 1 to
+``192 * 48 - 8 = 9,208``).
 
 Packets of one VC leave in the order in which their cells arrived. The order of packets of
 different VCs is free.
@@ -313,7 +314,7 @@ e      address      event                   counted for
 A cell dropped because its SDU is already being discarded is not counted. Each discarded SDU
 counts exactly one of ``EV_CRC_ERROR``, ``EV_LENGTH_ERROR``, ``EV_OVERSIZE``, ``EV_TIMEOUT``
 and ``EV_SDU_DISCARD``. A refused cell also counts its own ``EV_NO_BUFFER`` or
-``EV_CLP1_DROP``.
+``EV_CLP1_DROP``. The cell-mode packet that it closes counts only ``EV_PACKET_OUT``.
 
 Meeting requests
 ----------------

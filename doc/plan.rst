@@ -105,7 +105,9 @@ pushes no descriptor.
 
 Packets close as follows:
 
-- Cell modes: after a cell is stored, ``cells == cell_count`` closes the packet.
+- Cell modes: after a cell is stored, ``cells == cell_count`` closes the packet. A cell
+  refused at check 5 or 6 closes the open packet, which is sent without that cell as at a
+  timer close.
 - SDU mode: a stored last cell closes the SDU, which is then checked (CRC-32 and length,
   below).
 - Sweep: a visit closes an open packet whose configured ``timer`` is not zero and whose
@@ -115,6 +117,9 @@ Packets close as follows:
 
 The sweep acts only on open packets (``open`` set). A ``discarding`` SDU ends at its next
 last cell or at a commit.
+
+With ``timer`` 0 a cell-mode packet closes only at its count, at a refused cell or at a
+commit. One whose VC gets no further cell holds its slots until a commit closes it.
 
 The descriptor is pushed only after both rows of the last cell and its link have been
 granted, so the builder never reads a slot or a link before it is written.
