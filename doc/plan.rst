@@ -46,11 +46,14 @@ Intake
 ~~~~~~
 
 The intake checks the framing and the tag of each cell (rules in the interface
-description) and keeps up to eight whole cells in flops. A dispatch bus, one beat a cycle,
-carries each engine's oldest waiting cell to that engine. Engines with a waiting cell and
-``room`` high are served round robin, and a cell's four beats go on four consecutive
-cycles. Cells of one VC reach their engine in arrival order because each engine takes its
-own cells oldest first.
+description) and keeps up to eight whole cells in flops. Of beat 0 it keeps only the VC and
+the PTI and CLP bits. A dispatch bus carries each engine's oldest waiting cell to that
+engine. It moves one 128-bit beat a cycle, and a cell is its three payload beats on three
+consecutive cycles, with the VC and the four header bits beside them. Engines with a
+waiting cell and ``room`` high are served round robin. A cell is chosen two cycles before
+its first beat is on the bus, and that beat lowers the engine's ``room`` in time for the
+choice made with the cell's last beat. Cells of one VC reach their engine in arrival order
+because each engine takes its own cells oldest first.
 
 ``cell_ready`` is a register. It is low in reset, low until the table clear is done, and
 low while the pool has no entry free for a new cell (the entry being filled counts as
@@ -70,7 +73,7 @@ The issue rules are these:
 
 - A waiting cell takes any free issue slot once the write register has handed its last
   cell's rows and link to the crossbar and the buffer manager. One engine peaks at about one
-  cell every nine cycles (8.7 with every cell on one engine, in the testbench), more than
+  cell every eight cycles (8.3 with every cell on one engine, run dispatch-1), more than
   three times its share of the input at eight engines.
 - AHB accesses and sweep visits together get at least one operation in every 32 cycles. When
   an AHB access waits it goes first.
@@ -1178,13 +1181,29 @@ a second, or ``368.75 M x 53 x 8 = 156`` Gb/s of cells. Sixty-four OC-48 ports c
 ``64 x 2,396.16 Mb/s / 424`` bits = 361.7 M cells a second at most, so the input rate has 2%
 margin.
 
-- Engines: each needs one cell per 16 cycles and can take one per 8.
-- Write buses: a cell is two rows, 0.5 rows a cycle in all, against two rows a cycle on the
-  two half buses.
-- Read path: the builder needs 0.5 rows a cycle of its one row a cycle.
-- Buffer manager: a pop and a push a cell on the FIFO macro, and a link write and a chain
-  read on the link macro, 0.5 accesses a cycle of one each.
-- Packet bus: a one-cell packet is at most 64 bytes, two beats every 4 cycles.
+Every resource that each cell passes through must carry more than the input rate. One that
+carries exactly that rate loses for good every cycle in which it has to wait, and the pool
+then fills and ``cell_ready`` falls.
 
-The workload run measures the cycles per carried cell at full offered load against the
-limit of 4.0.
+==============  =========================================  ==============================  ========
+resource        need at full input                         capacity                        headroom
+==============  =========================================  ==============================  ========
+dispatch bus    one cell every 4 cycles                    one cell every 3 cycles         1.33
+engine          one cell per 16 cycles, so that four       one per 8.3 (every cell on one  1.9
+                engines carry the input                    engine, run dispatch-1)
+write buses     two rows a cell, 0.5 rows a cycle          one row a cycle on each half    4
+read path       0.5 rows a cycle                           one row a cycle                 2
+buffer manager  a pop and a push on the FIFO macro, a      one access a cycle on each      2
+                link write and a chain read on the link
+                macro, 0.5 accesses a cycle on each
+packet bus      two beats every 4 cycles (one-cell         one beat a cycle                2
+                packets of at most 64 bytes)
+==============  =========================================  ==============================  ========
+
+The dispatch bus waits whenever no waiting cell has an engine with ``room`` high, which is
+common when the VCs come in random order. Its spare quarter makes such cycles up while the
+pool still has entries free.
+
+The workload run measures the cycles per carried cell at full offered load, with each
+cell's VC drawn at random, first over 64 VCs on all eight engines and then over the VCs of
+four engines alone. Both must stay at or below 4.0.

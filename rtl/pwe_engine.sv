@@ -13,6 +13,7 @@ module pwe_engine #(
   input  logic [1:0]   disp_beat,
   input  logic [127:0] disp_data,
   input  logic [10:0]  disp_vc,
+  input  logic [3:0]   disp_header,
   output logic         room,
 
   input  logic [11:0]  now,
@@ -94,6 +95,7 @@ module pwe_engine #(
     .disp_beat      (disp_beat),
     .disp_data      (disp_data),
     .disp_vc        (disp_vc),
+    .disp_header    (disp_header),
     .room           (room),
     .take           (issue_cell),
     .ready          (cell_ready),
@@ -693,7 +695,7 @@ module pwe_engine #(
       one_operation: assert (3'(stage_read) + 3'(stage_fetch) + 3'(stage_decide) + 3'(stage_build) + 3'(stage_write) <= 3'd1);
       parked_not_overwritten: assert (!(stage_build && dec_push) || !desc_full);
       valid_only_when_parked: assert (!desc_valid || desc_full);
-      cell_for_this_engine: assert (!(disp_valid && disp_beat == 2'd0) || engine_of(disp_vc, ENGINE_BITS) == 3'(INDEX));
+      cell_for_this_engine: assert (!(disp_valid && disp_beat == 2'd1) || engine_of(disp_vc, ENGINE_BITS) == 3'(INDEX));
       access_for_this_engine: assert (!ctx_req || engine_of(ctx_vc, ENGINE_BITS) == 3'(INDEX));
       slot_held_until_take: assert (!slot_take || (slot_avail && slot_next == write_slot));
       closed_state_empty: assert (!stage_decide || run.open || run.cells == 8'd0);
