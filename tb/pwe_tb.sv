@@ -186,11 +186,13 @@ module pwe_tb;
   longint last_cell_cycle;
   longint sop_cycle;
   int     beat_count;
+  longint phase_held;                    // cycles since the phase began with a beat held by cell_ready
 
   initial begin
     cells_taken = 0;
     phase_cells = 0;
     phase_first_cycle = -1;
+    phase_held = 0;
     last_cell_cycle = 0;
     sop_cycle = 0;
     beat_count = 0;
@@ -199,6 +201,7 @@ module pwe_tb;
   function automatic void mark_phase();
     phase_cells = cells_taken;
     phase_first_cycle = -1;
+    phase_held = 0;
   endfunction
 
   // Core cycles per cell taken since the phase began, first beat to last
@@ -207,6 +210,12 @@ module pwe_tb;
       return 0.0;
     end
     return real'(last_cell_cycle - phase_first_cycle + 1) / real'(cells_taken - phase_cells);
+  endfunction
+
+  function automatic string phase_summary();
+    return $sformatf("%0d cells in %0d core cycles, %0d cycles with a beat held by cell_ready",
+                     cells_taken - phase_cells,
+                     phase_first_cycle < 0 ? 0 : last_cell_cycle - phase_first_cycle + 1, phase_held);
   endfunction
 
   always @(posedge core_clk) begin
@@ -242,6 +251,10 @@ module pwe_tb;
       if (core_cycle - released_at < INIT_CYCLES && cell_ready === 1'b1) begin
         fail("cell_ready high while the tables clear");
       end
+    end
+
+    if (cell_valid === 1'b1 && cell_ready !== 1'b1) begin
+      phase_held++;
     end
 
     if (cell_valid === 1'b1 && cell_ready === 1'b1) begin

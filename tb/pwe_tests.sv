@@ -159,27 +159,50 @@ module pwe_tests;
   endtask
 
   function automatic void check_rate(input string what, input real rate, input real limit);
-    $display("%s: %0.3f core cycles per cell", what, rate);
+    $display("%s: %0.4f core cycles per cell", what, rate);
     if (rate > limit) begin
-      pwe_tb.fail($sformatf("%s: %0.3f core cycles per cell, goal %0.1f", what, rate, limit));
+      pwe_tb.fail($sformatf("%s: %0.4f core cycles per cell, goal %0.1f", what, rate, limit));
     end
   endfunction
 
   // WORKLOAD
-  // Full offered load in turn over a block of 64 VCs numbered in sequence, as they are
-  // provisioned, mostly N-to-one; gives the throughput figure
+  // Full offered load over a block of 64 VCs numbered in sequence, as they are provisioned,
+  // mostly N-to-one, each cell's VC drawn at random; gives the throughput figure. The VCs of
+  // four engines then take the same load alone, one cell in 16 cycles for each engine on
+  // average.
   task automatic workload();
     vc_list_t vcs;
+    vc_list_t four;
     int cells;
-    cells = 6000;
+    int engines[$];
+    cells = 8000;
     void'($value$plusargs("cells=%d", cells));
     vcs = vc_block(64);
     configure_mix(vcs, 6, 6, 28);
     pwe_tb.mark_phase();
-    traffic(vcs, cells, 0, 5);
-    pwe_tb.wait_idle(100000);
-    $display("FIGURE cycles_per_cell %0.3f", pwe_tb.phase_rate());
+    traffic(vcs, cells, 1, 5);
+    pwe_tb.wait_idle(100000 + 4 * cells);
+    $display("FIGURE cycles_per_cell %0.4f", pwe_tb.phase_rate());
+    $display("workload: %s", pwe_tb.phase_summary());
     check_rate("workload", pwe_tb.phase_rate(), RATE_GOAL);
+
+    // Four engines
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      engines.push_back(engine);
+    end
+    engines.shuffle();
+    foreach (vcs[index]) begin
+      if (int'(engine_of(11'(vcs[index]), ENGINE_BITS)) inside {engines[0:3]}) begin
+        four.push_back(vcs[index]);
+      end
+    end
+    pwe_tb.mark_phase();
+    traffic(four, cells / 2, 1, 5);
+    pwe_tb.wait_idle(100000 + 2 * cells);
+    $display("FIGURE four_engine_cycles_per_cell %0.4f", pwe_tb.phase_rate());
+    $display("four engines %0d %0d %0d %0d: %s", engines[0], engines[1], engines[2], engines[3],
+             pwe_tb.phase_summary());
+    check_rate("four engines", pwe_tb.phase_rate(), RATE_GOAL);
     wrap_up(vcs);
   endtask
 
@@ -190,7 +213,7 @@ module pwe_tests;
     pwe_tb.mark_phase();
     traffic(vcs, 3000, 1, 5);
     pwe_tb.wait_idle(100000);
-    $display("random order: %0.3f core cycles per cell", pwe_tb.phase_rate());
+    check_rate("random order", pwe_tb.phase_rate(), RATE_GOAL);
     wrap_up(vcs);
 
     // Every cell for one engine: the engine's own peak rate
