@@ -122,8 +122,8 @@ $(REPORTS)/final_timing_summary.rpt: $(STAMPS)/final_timing.md5
 
 # SIGN-OFF FIGURES OF THE LAYOUT
 # The clock report runs in one session a mode and corner, and fails on a clock-path slew
-# over the SDC's limit. The bank read slack fails on a negative slack; BANK_PERIOD shortens
-# the clock to see it fail.
+# over the SDC's limit. The bank read slack fails on a negative slack or on any exception
+# on the read that the timer holds; BANK_PERIOD shortens the clock to see it fail.
 $(REPORTS)/clock_%.rpt: $(STAMPS)/clock.md5
 	STAGE=final MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(ROUTER) scripts/clock_report.tcl \
 	  > $(LOGS)/clock_$*.log 2>&1 || (rm -f $@; tail -20 $(LOGS)/clock_$*.log; exit 1)
