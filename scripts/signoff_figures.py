@@ -142,18 +142,26 @@ except (KeyError, TypeError) as error:
     result("ir_drop", "FAIL", f"{args.report} has no ir drop items ({error!r})", False)
 
 # BANK READ SLACK
-# One row a bank, its worst slack last, in ps.
+# One row a bank with its ten stages and its worst slack last, in ps, then the request
+# registers' own loop and the gate enables they reach, which the banks share.
+BANK_STAGES = 10
 try:
-    rows = re.findall(r"^(\d+)\s+(?:east|west)\s+\d\s+(?:inner|outer)\s+(?:near|far)\s+\S+,\s+\S+(?:\s+-?[\d.]+){4}\s+(-?[\d.]+)$",
-                      read(args.bank_report), re.M)
+    text = read(args.bank_report)
+    rows = re.findall(r"^(\d+)\s+(?:east|west)\s+\d\s+(?:inner|outer)\s+(?:near|far)\s+\S+,\s+\S+"
+                      rf"(?:\s+-?[\d.]+){{{BANK_STAGES}}}\s+(-?[\d.]+)$", text, re.M)
     slack = {int(bank): float(worst) for bank, worst in rows}
+    shared = {key: float(value) for key, value in
+              re.findall(r"^request registers to (themselves|gate enables): (-?[\d.]+) ps, \S+ -> \S+$", text, re.M)}
     if sorted(slack) != list(range(16)):
         result("bank_read_slack", "FAIL", f"{args.bank_report} has rows for banks {sorted(slack)}, not 0 to 15", False)
+    elif sorted(shared) != ["gate enables", "themselves"]:
+        result("bank_read_slack", "FAIL", f"{args.bank_report} lacks the request registers' lines", False)
     else:
         bank = min(slack, key=slack.get)
-        negative = sum(1 for value in slack.values() if value < 0)
+        negative = sum(1 for value in slack.values() if value < 0) + sum(1 for value in shared.values() if value < 0)
         result("bank_read_slack", "PASS" if negative == 0 else "FAIL",
-               f"worst {slack[bank]:.1f} ps on bank {bank}, {negative} of 16 banks negative")
+               f"worst {slack[bank]:.1f} ps on bank {bank}, {negative} of 18 figures negative; request registers "
+               f"{shared['themselves']:.1f} ps to themselves, {shared['gate enables']:.1f} ps to gate enables")
 except OSError:
     result("bank_read_slack", "FAIL", f"{args.bank_report} is missing", False)
 
