@@ -61,10 +61,17 @@ memory has its pins on M4 at its west edge, so ``MY`` faces east and ``R0`` face
 both banks of a pair face their channel.
 
 The read slack is the worst setup slack at the slow corner, after routing and extraction and
-with no exception on the path, over the bank's read: the bank command into the memory, the
-memory's read data to its pair register, and the pair, row and builder data registers of
-its route (``scripts/bank_read_slack.tcl``). The locations and slacks below come from the
-run named in the table's title.
+with no exception, disabled arc or constant on the path, over the bank's read from the request
+registered in the builder to the builder data register (``scripts/bank_read_slack.tcl``). The
+check times every stage, from the request into the bank's command registers to the row
+register into the builder data register, and the enables of the memory's own clock gate, the
+pair and row gates and the builder data gate, with the copies that the clock tree made of them.
+The request registers' loop through ``rd_accept`` and the gate enables that they reach are
+timed once for all banks.
+
+The locations and slacks below come from the run named in the table's title. That run
+predates the request stage, the select stage and the gate enables in the check, so its
+slacks cover the command, memory, pair and row stages alone.
 
 .. table:: Bank placement and read slack, run signoff-9 (commit 79c2123)
 
