@@ -129,3 +129,4 @@ ci-20,7d31f5d,ECO,14.2,,7.0,,0,,,"bash .ci/run from a clean clone with an empty 
 eco2-route-8,127f024,ECO,14.2,,7.0,,0,,,"Run release-1.5's ECO sign-off failed electrical port_buffers (12 AHB data ports meet the patch's gates with no buffer between); with the port leaves taken behind the ports' hold buffers instead, the final stage found 19 slew and 5 capacitance faults on the branches from those fractional-drive cells, and the change was not kept; runs/eco2-route-1.rst."
 release-1.5,7d31f5d,sign-off,15.6,,6.9,,0,20687,119651,"Release run from a clean clone of 7d31f5d: make signoff rebuilt release 1.4 (SIGNOFF OPEN on the area goal, record 16 of 16, final DEF as before) and ECO 2 (final DEF as run eco2-route-7); the ECO's sign-off ended in SIGNOFF FAIL on electrical port_buffers, 12 AHB data ports meeting the patch's gates unbuffered, with goals open on the two tool rows; every own check on both layouts passes; runs/release-1.5.rst."
 bank-read-1,80fc04d,own check,,,,,,,,"scripts/bank_read_slack.tcl on the routed layout of commit 4db9838: every stage and gate enable of each bank read, and the request registers' loop and gate enables, pass; worst 32.1 ps on bank 15's request stage (the old check read 77.9 ps), request registers to the write crossbar's gate enable 19.6 ps; no exception in the timer on the read; fails on each of 10 constraint copies and BANK_PERIOD=620; runs/bank-read-1.rst."
+release-1.5-check,4db9838,sign-off,15.6,,6.9,,0,20687,119651,"ECO 2 sign-off on release 1.5's last commit from a clean clone (release 1.4 built, its own sign-off left out): SIGNOFF OPEN on the listed port_buffers and the two tool: goal rows, which the command's version 1.6d still counts; both final DEFs as in run release-1.5; ECO own checks pass; runs/release-1.5-check.rst."
