@@ -708,3 +708,77 @@ Weaknesses found, without a failing case:
 - The frozen check's ``except`` covers the whole of the buffered ``ahb_hwdata[16]``, and its
   layers start at M5, so a later change to that net, or to a VIA45 elsewhere, would pass
   that check unseen.
+
+Release 1.6: refusal close, dispatch headroom and the read check
+-----------------------------------------------------------------
+
+These faults were found in release 1.5 by cases driven at the ports and by reading the own
+checks against the requirements. Release 1.6 is a new layout of the mended RTL, which carries
+ECO 2's change too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - check
+   * - F6-1
+     - 80 VCs in modes 1 and 2 with ``cell_count`` 28 and ``timer`` 0, 26 rounds of one cell
+       each, then two more: 2,048 cells sit in 80 open packets, ``FREE_SLOTS`` reads 0, no
+       packet leaves and every later cell of every VC is refused for good.
+     - high
+     - In modes 1 and 2 a cell refused for lack of a slot, or by the CLP1 threshold, closes
+       its VC's open packet, which is sent short with the next sequence number, as a timer
+       close sends it. The SDU mode already discarded at such a refusal (R2-2).
+     - ``no_timer_fill``, chained after ``thresholds_timers``; it fails on release 1.5's
+       engine (no packet out, ``FREE_SLOTS`` 0)
+   * - F6-2
+     - Cells at full rate with each VC drawn at random: 4.001 cycles a cell over eight
+       engines and 4.05 over four, since the dispatch bus moved one cell every 4 cycles,
+       exactly the input's peak, and lost every cycle in which no waiting cell's engine had
+       room.
+     - medium
+     - Beat 0 leaves the dispatch bus: its VC and PTI/CLP bits go beside the payload beats,
+       so a cell takes 3 bus cycles. Every other per-cell resource of the plan's section
+       "Throughput" runs at half its capacity or less.
+     - ``workload`` with random VCs and a phase on four engines, and ``random_order``'s rate
+       check; all three fail on release 1.5's intake (run dispatch-1)
+   * - F6-3
+     - The bank read check timed neither the request registers into the bank commands, nor
+       the select into ``read_taken`` and ``pair_capture``, nor the enables of the read's
+       clock gates, and read only two kinds of exception by file. Run cts-3 had a path from
+       ``u_builder.rd_bank`` into a write crossbar gate enable at -32.1 ps before repair.
+     - medium
+     - The check times every stage and gate enable from the builder's request registers to
+       ``rd_data``, bank by bank, and asks the timer for any exception, case or constant on
+       those paths.
+     - ``make bank_read_slack``, seen to fail on ten bad constraint files and a short period
+       (run bank-read-1)
+   * - F6-4
+     - Setup, hold, the bank read slack and power were given as measured, though they rest
+       on the memories' typical-only views read at every corner.
+     - medium
+     - The plan's section "Memory views" states the assumption once; every such figure is
+       marked as an estimate, and the integration notes ask the chip to time those paths
+       again with the real views.
+     - none; a document change
+
+Weaknesses found, without a failing case:
+
+- With ``timer`` 0, an open packet on a VC that gets no further cell keeps its slots until a
+  commit closes it. If such packets hold every slot and cells come only to VCs with nothing
+  open, every cell is refused, since a refusal with nothing open closes nothing. Free slots
+  held in the other engines' prefetch (up to 16) can leave an engine in the same state.
+  Reasoned, not run.
+- A CLP1 refusal now cuts its VC's packet short, so a congested VC sends more, shorter
+  packets.
+- The launch of a cell on the dispatch bus sees its engine's ``room`` fall in the same cycle
+  as the next launch, with no cycle to spare. The assertions of the intake and the engines
+  fail if a register is added on ``room``.
+- With the traffic on four engines the pool reached 6 of its 8 entries, and ``cell_ready``
+  falls at 7.
+- The bank read check allows a quarter period around a one-cycle requirement, so an easing
+  of a few ps by latency, uncertainty or derate would go unseen.

@@ -167,7 +167,10 @@ ECO 2
 -----
 
 ECO 2 takes release 1.4 to revision 0x50570102 (``doc/interface.rst``, "Revisions") as a
-change in the metal layers alone, and its layout is release 1.5. A write of state word 3
+change in the metal layers alone, and its layout is release 1.5. From release 1.6 on, the
+change is part of the RTL. Its patches stay in ``eco/release-1.5``, where the ECO rules do not
+read them: they run, with the stages below, in a checkout of release 1.5's last commit
+4db9838 (run release-1.5-check). A write of state word 3
 whose ``ahb_hwdata[31:16]`` is 0 stores ``seq`` = 1 and is answered OKAY, and ``ID`` reads
 0x50570102. Before the change such a write stored 0, and the VC's next packet went out with
 sequence number 0, which the far end reads as a packet without sequencing.

@@ -151,7 +151,7 @@ ignore writes.
      - ``ID``
      - [31:0]
      - RO
-     - 0x50570102
+     - 0x50570103
      - block identity and revision
    * - ``0x00004``
      - ``STATUS``
@@ -424,3 +424,11 @@ Revision 0x50570102 differs from 0x50570101 (releases 1.1 to 1.4) in two points.
 0x50570102, and a write of state word 3 with ``ahb_hwdata[31:16]`` zero stores ``seq = 1``.
 Releases 1.1 to 1.4 stored 0, so the VC's next packet carried sequence number 0 and was taken
 as unsequenced at the far end.
+
+Revision 0x50570103 (release 1.6) differs from 0x50570102 (release 1.5) in three points. ``ID``
+reads 0x50570103. In modes 1 and 2, a cell refused for lack of a slot or by the CLP1 threshold
+closes its VC's open packet, which is sent short as a timer close sends it. The dispatch to
+the engines has headroom above the input's peak rate, so the block takes one cell every 4
+core cycles whatever the order of VCs. Release 1.5 left an open packet with ``timer`` 0
+holding its slots after a refusal, so that the buffer could stay full for good, and fell
+below that rate when cells met engines with no room.
