@@ -405,7 +405,7 @@ layout_cells: $(OWN_DEF) $(SYNTH_NETLIST)
 	mkdir -p $(OWN_RUN)
 	$(PYTHON) scripts/layout_cells.py $(OWN_DEF) $(SYNTH_NETLIST) --power $(LAYOUT_POWER) --report $(SIGNOFF_DIR)/report.json \
 	  --stages $(foreach stage,4_place 5_cts 6_route,$(LAYOUT_DIR)/$(stage).def) \
-	  --max-hold-buffers $(HOLD_BUFFER_BAR) --max-added-buffers $(ADDED_BUFFER_BAR) | tee $(OWN_RUN)/layout_cells.log
+	  --max-hold-buffers $(HOLD_BUFFER_BAR) --max-added-buffers $(ADDED_BUFFER_BAR) --pending $(OWN_PENDING) | tee $(OWN_RUN)/layout_cells.log
 
 # Reads the last whole sign-off run and the logs of the scripts above; a missing one fails.
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def

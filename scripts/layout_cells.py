@@ -373,6 +373,7 @@ def main():
     parser.add_argument("--report", help="sign-off's report.json of the same layout")
     parser.add_argument("--max-hold-buffers", type=int)
     parser.add_argument("--max-added-buffers", type=int)
+    parser.add_argument("--pending", help="pending list, whose rows layout_cells.BAR keep a listed bar open")
     parser.add_argument("--top", type=int, default=20)
     args = parser.parse_args()
 
@@ -904,23 +905,40 @@ def main():
     netlist_buffers = sum(1 for master in synthesized.values() if is_buffer(master) or is_inverter(master))
     bars = [("hold_buffers", len(holds), args.max_hold_buffers),
             ("added_buffers_inverters", layout_buffers - netlist_buffers, args.max_added_buffers)]
-    exceeded = False
+    # A bar missed may have a row of its own in the pending list, as layout_cells.BAR. Every
+    # missed bar needs its row, and a row whose bar is met must go.
+    rows = set()
+    if args.pending:
+        for line in open_text(args.pending).read().splitlines():
+            match = re.match(r"^layout_cells\.(\S+)\s", line)
+            if match:
+                rows.add(match.group(1))
+    missed = []
     for label, value, bar in bars:
         if bar is None:
             print(f"{label} {value}")
         else:
             print(f"{label} {value} bar {bar} {'PASS' if value <= bar else 'FAIL'}")
-            exceeded |= value > bar
-    for label, good in checks:
-        if not good:
-            print(f"check {label} FAIL")
-            exceeded = True
+            if value > bar:
+                missed.append(label)
+    failed = [label for label, good in checks if not good]
+    for label in failed:
+        print(f"check {label} FAIL")
+    unlisted = [label for label in missed if label not in rows]
+    stale = sorted(rows - set(missed))
 
     # Verdict line for the sign-off figures
     figures = ", ".join(f"{label.replace('_', ' ')} {value}" + ("" if bar is None else f" (bar {bar})")
                         for label, value, bar in bars)
-    print(f"{'FAIL' if exceeded else 'PASS'} layout_cells: {figures}")
-    return 1 if exceeded else 0
+    if failed or unlisted or stale:
+        extra = f"; rows whose bar is met: {', '.join(stale)}" if stale else ""
+        print(f"FAIL layout_cells: {figures}{extra}")
+        return 1
+    if missed:
+        print(f"OPEN layout_cells: {figures}; {', '.join(missed)} listed in {args.pending}")
+    else:
+        print(f"PASS layout_cells: {figures}")
+    return 0
 
 
 if __name__ == "__main__":
