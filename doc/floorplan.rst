@@ -9,7 +9,7 @@ the specification, section "Area and outline".
 
 .. image:: images/pwe_placed.png
 
-The picture is the placed layout of release 1.4 (run signoff-9), without the supply
+The picture is the placed layout of release 1.6 (run release-1.6), without the supply
 straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
 
 Regions
@@ -69,40 +69,41 @@ pair and row gates and the builder data gate, with the copies that the clock tre
 The request registers' loop through ``rd_accept`` and the gate enables that they reach are
 timed once for all banks.
 
-The locations and slacks below come from the run named in the table's title. That run
-predates the request stage, the select stage and the gate enables in the check, so its
-slacks cover the command, memory, pair and row stages alone.
+The locations and slacks below come from run release-1.6, and each slack is the worst of the
+bank's stages.
 
-.. table:: Bank placement and estimated read slack, run signoff-9 (commit 79c2123)
+.. table:: Bank placement and estimated read slack, run release-1.6 (commit 6322898)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
-   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           77.9
-   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           77.9
-   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           77.9
-   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           77.9
-   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           98.2
-   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           98.2
-   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           98.2
-   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           98.2
-   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           99.0
-   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           99.0
-   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           99.0
-   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           99.0
-   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           92.9
-   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           125.4
-   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           121.2
-   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           111.3
+   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           47.6
+   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           58.7
+   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           54.9
+   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           55.0
+   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           59.0
+   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           58.3
+   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           58.6
+   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           58.0
+   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           78.2
+   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           76.9
+   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           46.8
+   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           56.2
+   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           66.1
+   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           69.1
+   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           65.0
+   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           62.4
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
 
-In that run every bank meets the read latency of five cycles. The tightest are banks 0 to 3
-with 77.9 ps, on the stage from the west half's lower row register to the builder's data
-register, as in release 1.2 (72.5 ps) and 1.3 (83.4 ps). The stage from a memory's read data
-to its pair register has 92.9 ps or more (bank 12). The memories are clocked through their
-gates and a buffer each, and the farthest banks are not the tightest, because the pair and
-row registers split each return. These slacks are estimates, since the memories are timed on
-the kit's typical view (specification, section "Memory views").
+In that run every bank meets the read latency of five cycles. The tightest stage of every
+bank but bank 8 is the request, from the builder's ``rd_bank`` and ``rd_row`` through the bank
+compare and ``rd_accept`` into the bank command registers: 46.8 ps at bank 10 and 47.6 ps at
+bank 0. Bank 8's is the pair register into the row register (78.2 ps). The request registers
+meet their own loop by 141.1 ps and the gate enables they reach, the write crossbar's half
+data gates and the builder's landing gates, by 45.6 ps. The stages that the check timed
+before release 1.6 (command, memory, pair and row) have 78.2 ps or more. These slacks are
+estimates, since the memories are timed on the kit's typical view (specification, section
+"Memory views").
 
 Pins
 ----
@@ -143,25 +144,7 @@ Every cell of the function has a cluster within 46.0 um and two or more within 1
 32 revision ties and their spares of the other value stand in the south band between
 x = 134.4 and 148.2 um and y = 3.5 and 13.0 um, next to the logic that reads them.
 
-ECO 2 (release 1.5) used 18 spare cells of three clusters in the south-west corner, the only
-ones within 100 um of the AHB slave's ``xwdata[16]``, and two revision spares. Bits 0 and 1
-of the revision are driven by ``spare_revision_00`` and ``spare_revision_01``, and their own
-ties stand open (run eco2-route-7):
-
-=======  ==============  ========  ========================================================
-cluster  centre (um)     distance  cells used
-=======  ==============  ========  ========================================================
-00       31.3, 25.8      20 um     ``nor_0``, ``nor_1``, ``oai`` (as NOR2), ``aoi``,
-                                   ``inv_1``, ``tie_high`` (holds the OAI21's B)
-01       85.5, 33.1      73 um     ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``, ``aoi`` (as
-                                   NOR2)
-09       31.3, 94.9      73 um     ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``, ``aoi`` and
-                                   ``oai`` (as NOR2), ``tie_high``
-=======  ==============  ========  ========================================================
-
-The distance is from the cluster's cells to ``xwdata[16]``. Every other spare is free. In
-the corner the least served cell now has 14 free spare gates within 100 um, under the 20
-that the spare plan gives, and three that can serve as NAND2 or NOR2.
+Release 1.6 is a new layout, and every spare and revision spare is free.
 
 Wires, clock tree and grid
 --------------------------

@@ -7,13 +7,9 @@ outline was fixed at RTL freeze and has not changed since. The cell bus and pack
 are on the south edge, and the AHB-Lite port, the clocks, the resets and the scan ports on
 the west edge. The north and east edges have no pins.
 
-These notes are for release 1.5 of revision 0x50570102: release 1.4's layout with ECO 2, a
-change in the metal layers alone that makes a state write of ``seq`` 0 store 1 (section
-"Changes in the metal layers"). Function, ports, pins, outline, constraints, cells and
-clock trees are release 1.4's. The figures of the sections on clocks, power and scan come
-from run signoff-9 (commit 79c2123); run release-1.5 (commit 7d31f5d) signed off the ECO
-layout with the same figures, within 0.01 ps of clock arrival and 0.01 mW of power. The
-figures of ECO 2 come from run release-1.5. The hand-off views hold the ECO layout.
+These notes are for release 1.6 of revision 0x50570103, a new layout of the RTL. Its
+figures come from run release-1.6 (commit 6322898), whose layout run release-1.6-2 on the
+release commit rebuilt byte for byte. The hand-off views hold that layout.
 
 Clocks
 ------
@@ -31,31 +27,30 @@ the chip's clock at the pins must be balanced against that insertion delay, whic
 views give for each clock.
 
 The table gives the insertion delay from the clock pin to the register clock pins, in ps,
-from the clock reports of run signoff-9 (``scripts/clock_report.tcl``, functional mode; the
-shift mode gives the same figures). The spread is the latest register less the earliest. The
+from the clock reports of run release-1.6 (``scripts/clock_report.tcl``, functional mode;
+the shift mode gives the same figures). The spread is the latest register less the earliest. The
 corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ======  ============  =====================  ======  ==========================
 corner  clock         min / mean / max       spread  worst slew at a tree pin
 ======  ============  =====================  ======  ==========================
-SS      ``core_clk``  414.8 / 432.8 / 452.9  38.0    56.2
-SS      ``hclk``      118.1 / 119.0 / 120.0  1.9     40.8
-TT      ``core_clk``  321.6 / 335.4 / 351.2  29.6    45.5
-TT      ``hclk``      93.0 / 93.7 / 94.5     1.5     38.0
-FF      ``core_clk``  270.2 / 284.0 / 300.6  30.5    44.7
-FF      ``hclk``      80.1 / 81.0 / 82.1     2.0     38.0
+SS      ``core_clk``  373.9 / 389.1 / 408.2  34.3    54.1
+SS      ``hclk``      123.7 / 125.4 / 130.0  6.3     39.3
+TT      ``core_clk``  294.1 / 304.8 / 318.6  24.5    46.0
+TT      ``hclk``      93.0 / 94.2 / 97.2     4.2     30.7
+FF      ``core_clk``  249.9 / 261.1 / 274.6  24.8    44.7
+FF      ``hclk``      77.2 / 78.1 / 80.2     3.0     26.8
 ======  ============  =====================  ======  ==========================
 
-The core clock's insertion delay is about 50 ps longer than in release 1.2 (364.2 / 380.2 /
-400.5 ps at SS), because the tree is balanced against the memory clock gates' branches. Each
-memory is clocked through a clock gate of its own beside its clock pin, followed by a buffer,
-and the memories' clock pins stand at 379.4 to 438.2 ps at SS. The two context memories'
-gates of each engine share a buffer fed three tree levels above their leaves, so those
-memories are clocked ahead of the registers around them, and each of the 16 gates has
-buffers ahead of it that keep its memory's lead within the views' budgets (section "Timing
-views against sign-off"). Clock
-gates stand up to about 220 ps earlier in the tree than their registers at SS (the clock
-report's worst setup skew, 223.4 ps, into engine 4's descriptor gate). The block's timing
+The core clock's mean insertion delay at SS is 389.1 ps, against 432.8 ps in release 1.4 and
+380.2 ps in release 1.2, and the memories' clock pins stand at 347.8 to 395.7 ps. Each
+memory is clocked through a clock gate of its own beside its clock pin, followed by a buffer.
+The two context memories' gates of each engine share a buffer fed three tree levels above
+their leaves, so those memories are clocked ahead of the registers around them, and each of
+the 16 gates has buffers ahead of it that keep its memory's lead within the views' budgets
+(section "Timing views against sign-off"). Clock
+gates stand up to about 230 ps earlier in the tree than their registers at SS (the clock
+report's worst setup skew, 232.0 ps, into engine 0's descriptor gate). The block's timing
 covers this, and it asks nothing of the chip beyond balancing its clock against the longer
 insertion delay.
 
@@ -153,34 +148,8 @@ nearest register, and the flop is in no scan chain. Every spare's name starts wi
 (``spare_revision_b``, two digits) abutting it. A change sets bit ``b`` by moving the bit's
 net from the tie that drives it to the other.
 
-Release 1.5 is such a change, ECO 2 on release 1.4 (``doc/eco.rst``), and reads 0x50570102.
-It used 18 cells of clusters 00, 01 and 09 and the revision spares of bits 0 and 1 (floorplan
-note, section "Spare cells"). No cell was added, removed, moved or resized. The masks that
-differ from release 1.4, from ``make eco_changes`` on the two GDS of run release-1.5:
-
-=======  =========================================================================
-mask     change
-=======  =========================================================================
-M1       29 shapes added (0.02 um2), where the detailed router joined pins
-M2       36 shapes more (0.29 um2 removed, 0.43 um2 added)
-M3       163 shapes more (12.4 um2 added)
-M4       116 shapes more (13.1 um2 added)
-M5       one wire removed (0.95 um2, 39.6 um of the buffered ``ahb_hwdata[16]``)
-V1       56 vias removed, 83 added
-V2       15 removed, 95 added
-V3       9 removed, 233 added
-V4       2 removed (the ends of that M5 wire)
-=======  =========================================================================
-
-M6 to M9, V5 to V9, the base layers, the cells and their places, the pins and the grid are
-as in release 1.4. The netlists differ in connections alone: both have 119,687 cells and
-the same masters, and 59 pins on 23 cells are connected anew (``xwdata[16]/D``, the two
-revision ties of bits 0 and 1, 18 spares and 2 revision spares).
-
-A later change may use the spares left. Round the AHB slave, in the south-west corner, the
-least served cell has 14 free spare gates within 100 um, of which three can serve as NAND2
-or NOR2, under the 20 that the spare plan gives elsewhere. Bits 0 and 1 can be moved back
-to their own ties.
+Release 1.6 is a new layout, so every mask is new and every spare is free. A later change in
+the metal layers starts from release 1.6's routed database.
 
 Power
 -----
@@ -201,18 +170,19 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off power analysis (run signoff-9) gives the block an estimated 132.6 mW at TT on
-the workload, against 137.2 mW in release 1.3 and 267.3 mW in release 1.2, estimated alike
-on the kit's memory views (specification, section "Memory views"). Of it, 81.0 mW is the
-specification's figure for the memories, 3.0 mW for each ``256x256`` and ``2048x39`` memory
-and 1.5 mW for each ``256x128`` and ``256x64`` memory, which does not depend on activity. The
-memories' Liberty views draw 14.3 mW, of which 4.6 mW is leakage, and the standard cells
-37.3 mW, the spare cells 0.02 mW of it. On the workload the memories are clocked in 6.6% of
-the cycles, exactly their accesses, since each memory's clock is gated by its access enable.
-The kit's memory views charge a full clock edge whether or not a memory is enabled, so a
-workload that accesses the memories more often, or the real memories' own figures, can move
-the memories' share well away from these. Each memory clocked in every cycle would add
-3.97 mW on these views.
+The sign-off power analysis (run release-1.6) gives the block an estimated 137.9 mW at TT on
+the workload run, estimated on the kit's memory views (specification, section "Memory
+views"). Of it, 81.0 mW is the specification's figure for the memories, 3.0 mW for each
+``256x256`` and ``2048x39`` memory and 1.5 mW for each ``256x128`` and ``256x64`` memory,
+which does not depend on activity. The memories' Liberty views draw 15.9 mW, of which 4.6 mW
+is leakage, and the standard cells 41.0 mW, the spare cells 0.02 mW of it. On the workload
+run, whose cells go to VCs drawn at random, the memories are clocked in 7.65% of the cycles,
+exactly their accesses, since each memory's clock is gated by its access enable. The kit's
+memory views charge a full clock edge whether or not a memory is enabled, so a workload that
+accesses the memories more often, or the real memories' own figures, can move the memories'
+share well away from these. Each memory clocked in every cycle would add 3.97 mW on these
+views. Release 1.4's 132.6 mW came from a workload run with cells in turn over the engines
+and the memories clocked in 6.6% of the cycles.
 
 The sign-off drop analysis takes the instance power of that analysis, so its figures are
 estimates as well.
@@ -220,8 +190,8 @@ estimates as well.
 ======  ===========  =================  ==================
 rail    static drop  worst drop (mV)    limit
 ======  ===========  =================  ==================
-VDD     1.13%        7.9                3% (21 mV)
-VSS     1.31%        9.2                3% (21 mV)
+VDD     1.44%        10.1               3% (21 mV)
+VSS     1.16%        8.1                3% (21 mV)
 ======  ===========  =================  ==================
 
 The chip's drop to the bumps adds to this, so the chip budget must leave the block its 3%.
@@ -258,7 +228,7 @@ block expects the following of the multiplexer:
   bits must be zero, or the cell is dropped. Any VC numbering works, port-major numbering
   (``32 * port + k``) included.
 - The bus carries at most one cell every 4 ``core_clk`` cycles (156 Gb/s), which covers 64
-  OC-48 ports, and the block sustains that rate.
+  OC-48 ports, and the block sustains that rate in any order of VCs.
 
 Control
 -------
@@ -268,20 +238,10 @@ to the core. A data phase lasts at most 25 ``hclk`` cycles. The register map is 
 interface description. Software brings a VC up by writing static words 0, 1, 2 and 3 of that
 VC in order, and retries a word 3 write that is answered ERROR.
 
-From release 1.5 the zero test of ECO 2 reads twelve of the AHB data ports on their port
-nets, ahead of their input cells, so those ports present more wire and pins to the fabric's
-drivers. From the extraction of run release-1.5, against about 2.7 fF before:
-
-==========================================================  ==================
-ports                                                       net capacitance
-==========================================================  ==================
-``ahb_hwdata[17]``, ``[18]``, ``[30]``, ``[31]``            19.0 to 20.1 fF
-``ahb_hwdata[20]`` to ``[24]``, ``[26]`` to ``[28]``        5.8 to 7.0 fF
-every other port                                            as in release 1.4
-==========================================================  ==================
-
-The ports meet their budgets with that load, but sign-off's rule that every port meets a
-buffer first is open for these twelve (``tb/pending``).
+In modes 1 and 2 a cell refused for lack of a slot, or by the CLP1 threshold, closes its VC's
+open packet, which leaves short with the next sequence number. With ``timer`` 0 an open packet
+whose VC gets no further cell holds its slots until a commit closes it, so software should
+give each cell-mode VC a timer, or close idle VCs by a commit.
 
 Scan
 ----
@@ -293,7 +253,7 @@ the test enable of every clock gate, the memories' included, and holds every SRA
 the functional mode ``scan_en`` must be held low.
 
 Each chain ends on a flop that is known after reset, so every ``scan_out`` is known in the
-functional mode from the end of reset on. The chains below are those of run signoff-9, after
+functional mode from the end of reset on. The chains below are those of run release-1.6, after
 the reorder along the tree, traced through the final netlist, where all 18 shift in
 simulation. A chain with an odd number of inversions gives at ``scan_out`` the complement of
 the bits shifted in.
@@ -301,11 +261,12 @@ the bits shifted in.
 ===========================================  ============  ==========  ==========
 chains                                       clock         flops       inversions
 ===========================================  ============  ==========  ==========
-0, 5 and 11                                  ``core_clk``  1,872 each  odd
-3, 6 and 7                                   ``core_clk``  1,871 each  odd
-1, 2, 4, 8 to 10 and 12 to 15                ``core_clk``  1,872 each  even
-16                                           ``hclk``      55          odd
-17                                           ``hclk``      57          even
+0, 1, 4, 10 and 15                           ``core_clk``  1,853 each  odd
+2                                            ``core_clk``  1,855       odd
+8                                            ``core_clk``  1,854       odd
+6, 7 and 12                                  ``core_clk``  1,853 each  even
+3, 5, 9, 11, 13 and 14                       ``core_clk``  1,854 each  even
+16 and 17                                    ``hclk``      56 each     even
 ===========================================  ============  ==========  ==========
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
@@ -385,17 +346,17 @@ fails the check as well.
 
 The table gives the margin of each kind of arc against sign-off in ps, positive where the
 view is the more pessimistic. The figures come from ``make check_handoff`` in run
-signoff-9. The arcs from ``hresetn`` to ``core_clk`` are not compared.
+release-1.6. The arcs from ``hresetn`` to ``core_clk`` are not compared.
 
 ========================  =====  ==============  ==============  ==============
 arcs                      count  SS              TT              FF
 ========================  =====  ==============  ==============  ==============
-setup                     208    -0.1 to +0.4    -0.2 to +0.2    -0.1 to +0.2
-hold                      207    -0.3 to +8.1    -0.2 to +4.2    -0.2 to +0.1
-clock to output, late     317    +0.1 to +0.9    +0.1 to +0.7    0.0 to +0.7
-clock to output, early    317    -0.1 to +0.7    -0.1 to +0.4    -0.1 to +0.5
-through, late             2      0.0 to +0.1     0.0 to +0.2     +0.1
-through, early            2      0.0             0.0             0.0
+setup                     208    -0.2 to +0.3    -0.1 to +0.2    -0.1 to +0.2
+hold                      207    -0.3 to +3.8    -0.2 to +2.7    -0.1 to +0.1
+clock to output, late     317    0.0 to +0.8     0.0 to +0.7     0.0 to +0.5
+clock to output, early    317    -0.2 to +0.6    -0.1 to +0.5    -0.1 to +0.5
+through, late             2      -0.1            +0.1            0.0 to +0.1
+through, early            2      +0.1            0.0 to +0.1     0.0
 ========================  =====  ==============  ==============  ==============
 
 The two through arcs run from ``hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp``, which a low
@@ -407,13 +368,13 @@ The check also holds each view's arcs against the port budgets, each at the wors
 view's clock tree paths: input hold and output setup from the shortest path, the arrival that
 a chip balancing its clock to that path would give, and input setup and output hold from the
 longest. In the same run every arc meets its budget at every corner. The least margins are
-4.8 ps of input hold at FF (``cell_data[31]``), 15.3 ps at SS and 9.9 ps at TT, and 20.6 ps
-of input setup at SS. The shortest path is a context memory's, since those memories are
-clocked ahead of the registers. A chip that balances its clock anywhere between the views'
-shortest and longest clock tree paths therefore meets the budgets, with the least margin at
-the input hold of ``cell_data`` at FF.
+3.3 ps of input hold at FF (``pkt_ready``), 15.1 ps at SS and 9.9 ps at TT, and 18.2 ps of
+input setup at SS (``cell_data[107]``). The shortest path is a context memory's, since those
+memories are clocked ahead of the registers. A chip that balances its clock anywhere between
+the views' shortest and longest clock tree paths therefore meets the budgets, with the least
+margin at the input hold of ``pkt_ready`` at FF.
 
-The views of releases 1.1 to 1.4 carry the derate scaling, and those of release 1.0 lack it.
+The views of releases 1.1 to 1.6 carry the derate scaling, and those of release 1.0 lack it.
 As measured when the scaling was added (commit 075cd75), release 1.0's clock-to-output arcs
 are up to 34 ps short late and 32 ps long early at SS (FF: 21 and 20 ps), and its through
 arcs up to 3 ps, so a chip that times release 1.0 from its views must derate these arcs by 5%

@@ -1,0 +1,77 @@
+Release-1.6: the release runs of release 1.6
+============================================
+
+Release 1.6 is a new layout of revision 0x50570103: the RTL with ECO 2's change, the close
+of a cell-mode packet at a refused cell, and the dispatch in three beats a cell. The flow is
+release 1.4's with the tree stage's choice of spare flop clocks (run layout-4).
+
+Run release-1.6
+---------------
+
+A clean clone of 6322898, with ``build/`` on a new empty folder, ran ``make signoff
+SIGNOFF_FLAGS=--record`` (66 minutes, beside CI run ci-21 for its first 16) and then ``make
+handoff check_handoff``. The final DEF equals layout-5's and CI's (md5 6974aafa...)::
+
+    PASS  electrical   13 of 13 items passed, 1274 s
+    PASS  slack        36 of 36 items passed, 1286 s
+    PASS  mutants      2 of 2 items passed, 2794 s
+    PASS  drc          3 of 3 items passed, 3334 s
+    FAIL  goals        3 of 5 items passed, 0 s
+            fail power_mw: 137.9 (at most 137.2)
+            fail cell_area_um2: 20479 (at most 20000) [open: ...]
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pwe (not signed off): 26 passed; failed: goals; not applicable: lock,
+      frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed. The lock check is not applicable in a clone outside the project's
+checkout.
+
+=============================  ===========================  ===========================
+figure                         release 1.4 (run signoff-9)  release 1.6
+=============================  ===========================  ===========================
+setup at SS                    +13.9 ps                     +25.1 ps
+hold at FF                     +6.7 ps                      +7.1 ps
+power at TT, workload          132.6 mW                     137.9 mW
+cell area                      20,687 um2                   20,479 um2
+cells synthesized, routed      93,547, 119,651              93,084, 119,906
+hold buffers                   2,987                        4,037
+drop VDD, VSS                  1.13%, 1.31%                 1.44%, 1.16%
+bank read, worst stage         +77.9 ps (four stages)       +46.8 ps (every stage)
+=============================  ===========================  ===========================
+
+Figures at the memories are estimates on the kit's typical-only views.
+
+The power goal was missed on a changed workload run: its cells now go to VCs drawn at random
+and a second phase loads four engines alone, so the memories are clocked in 7.65% of the
+cycles against 6.6%. The memories' views draw 15.9 mW against 14.3 and the standard cells
+41.0 mW against 37.3. The new RTL was not run on the old workload, so the split between
+traffic and design was not measured.
+
+Of the own checks, the layout cell count failed on 4,037 hold buffers against the plan's
+4,000. The routing stage's setup repair on global routes resized 15,918 cells (7,409 in
+threshold voltage, 2,363 down) and hold repair then added 2,213 buffers, against 1,168 on
+layout-4; the new buffers end across the data registers. Every other own check passed:
+floorplan, clock-path slew (54.1, 46.0 and 44.7 ps at SS, TT and FF), the bank read check
+(worst 46.8 ps, bank 10, request stage; 45.6 ps into the write crossbar's half data gate
+enable), scan (18 chains shift, every ``scan_out`` known after reset), memory accesses
+(7.65% of the cycles, each memory clocked exactly when accessed) and pin order.
+
+Both misses, and the area goal carried from release 1.4, are listed in ``tb/pending`` (commit
+c960848), and the layout cell check now reads its rows as the floorplan check does.
+
+Hand-off
+--------
+
+``make handoff check_handoff`` on run release-1.6's layout passed every part (24 minutes,
+exit 0). Each view's arcs meet the port budgets at every corner, with the least margins 3.3
+ps of input hold at FF (``pkt_ready``), 9.9 ps at TT and 15.1 ps at SS, and 18.2 ps of input
+setup at SS (``cell_data[107]``); release 1.4's least was 4.8 ps at FF, on ``cell_data[31]``.
+No arc is better for the chip than sign-off by more than 0.5 ps, and each hand-off SDC alone
+gives sign-off's slack within 1.0 ps::
+
+    PASS pwe_fast_budgets: 1051 arcs judged, least margins: setup 144.5 ps (pkt_ready setup),
+      hold 3.3 ps (pkt_ready hold), ...
+    PASS pwe_fast_against_signoff: 1053 arcs against sign-off's timing, tolerance 0.5 ps;
+      0 better for the chip
+    PASS handoff_sdc_func: pwe_func.sdc alone gives the sign-off slack within 1.0 ps, at
+      ports 1.0 ps, no endpoint unconstrained

@@ -9,138 +9,113 @@ to the traffic manager on a 256-bit bus. The block is `pwe`, one flat ASAP7 part
 
 ![Placed layout](doc/images/pwe_placed.png)
 
-The picture is release 1.4's placement (run signoff-9), which ECO 2 leaves as it is.
+The picture is release 1.6's placement (run release-1.6).
 
-This is release 1.5, revision 0x50570102 of the block: release 1.4's layout with ECO 2, a
-change in the metal layers alone. It mends an erratum of 1.4: a write of state word 3 with
-`seq` 0 stored 0, so the VC's next packet went out with sequence number 0, which a
-pseudowire's far end reads as unsequenced. A write of 0 now stores 1 (`doc/interface.rst`,
-"Revisions"). The test sits in the AHB slave ahead of the crossing, on the fabric clock,
-and was built from 18 of release 1.4's spare cells and two of its spare revision ties, with
-no cell added, removed, moved or resized: only the wires of 40 nets changed, on M1 to M4 but
-one net's M5 wire and its two VIA45 (`doc/eco.rst`, "ECO 2"; `doc/integration.rst`,
-"Changes in the metal layers").
+This is release 1.6, revision 0x50570103 of the block, a new layout from the RTL. It mends
+two faults of release 1.5 and takes in ECO 2's change (`doc/interface.rst`, "Revisions";
+`doc/design_review.rst`, "Release 1.6"):
 
-One `make signoff` from an empty build folder synthesizes `rtl/`, lays out release 1.4 and
-signs it off on `signoff/pwe.toml`, then applies the patches in `eco/` to a copy, runs the
-ECO stages on release 1.4's routed database, signs the ECO layout off on
-`signoff/pwe_eco.toml`, and runs the project's own checks on both layouts. Release 1.4 ends
-in **SIGNOFF OPEN** on its carried area goal, and the ECO layout in **SIGNOFF FAIL** on one
-item: twelve AHB data ports meet the patch's gates with no buffer between. That item is now listed in `tb/pending` with its cause, beside
-the frozen check's two counts of tie cells (`tool:` rows), so the next run reads OPEN; release
-1.5 is **not signed off**. `make handoff` builds the hand-off views from the ECO layout, and
-`make check_handoff` passes on them (least margin 4.8 ps, input hold at FF;
-`runs/release-1.5.rst`).
+- In modes 1 and 2 a cell refused for lack of a slot, or by the CLP1 threshold, closes its
+  VC's open packet, which leaves short. Release 1.5 kept such a packet's slots, so that with
+  `timer` 0 the buffer could fill with open packets and refuse every cell for good.
+- The dispatch to the engines moves a cell in 3 cycles, against the input's peak of one in
+  4, so the block takes one cell every 4 cycles whatever the order of VCs. Release 1.5's
+  dispatch ran at exactly the input's peak and lost its cycles when cells met engines with no
+  room (4.001 cycles a cell over eight engines in random order, 4.05 over four).
+- A write of state word 3 with `seq` 0 stores 1, as in release 1.5.
+
+The bank read check now times every stage and clock-gate enable from the builder's request to
+its data register, and asks the timer for any exception on them. Figures that rest on the
+kit's typical-only memory views are marked as estimates (specification, section "Memory
+views").
+
+One `make signoff` from an empty build folder synthesizes `rtl/`, lays the block out, signs
+it off on `signoff/pwe.toml` and runs the project's own checks. @VERDICT_PARAGRAPH@
 
 ## Targets and results
 
-Every figure is that of run `release-1.5` (`runs/release-1.5.rst`), which ran `make
-signoff` and then `make handoff check_handoff` from a clean clone of the release commit
-7d31f5d with `build/` on a new empty folder. Later commits change only documents, records,
-the comparison scripts and `tb/pending`, which gained the port row after that run. The figures are the ECO layout's unless a column says otherwise.
+Every figure is that of run `release-1.6` (`runs/release-1.6.rst`), which ran `make signoff
+SIGNOFF_FLAGS=--record` and then `make handoff check_handoff` from a clean clone of the
+release commit 6322898 with `build/` on a new empty folder. Later commits change only
+documents, records and `tb/pending`'s text. A figure marked estimate rests on the kit's
+typical-only memory views or their power (specification, section "Memory views").
 
-| target | specification | release 1.4 layout | release 1.5 (ECO 2) |
-|---|---|---|---|
-| core clock, setup at SS, 5% OCV | 678 ps, slack at least 0 | +13.9 ps, estimate | +15.6 ps, estimate |
-| hold at SS, TT and FF | slack at least 0 | +6.7 ps (FF), estimate | +6.9 ps (FF), estimate |
-| fabric clock, scan shift at 10 ns | both modes, every corner | met (36 of 36) | met (36 of 36) |
-| port budgets | 270, 305, 340 and 900 ps against the mean clock arrival | met | met |
-| every port meets a buffer first (sign-off, electrical) | all ports | met | **12 AHB data ports, open** |
-| throughput | at most 4.0 core cycles a cell | 4.000 | 4.000 |
-| static IR drop from the bumps | 3% a rail | VDD 1.13%, VSS 1.31%, estimate | VDD 1.13%, VSS 1.31%, estimate |
-| outline | fixed at RTL freeze | 529.362 x 313.470 um | unchanged |
-| cells | about 85,000 | 93,547 synthesized, 119,651 routed | 119,651, none added |
-| router violations, DRC, LVS | none, no class beyond a stock block's, clean | 0, pass, pass | 0, pass, pass |
-| testbench, coverage, mutants | every run, sign-off bars | pass, 99.5% and 99.3%, 29 of 30 | pass, 99.5% and 99.3%, 29 of 30 and 20 of 20 in control |
-| bank read path, each bank (own check) | 5 cycles, no multicycle | worst +77.9 ps, estimate | worst +77.9 ps, estimate |
-| clock-path slew, every tree pin (own check) | 60 ps, each corner and mode | 56.2, 45.5, 44.7 ps at SS, TT, FF | 56.2, 45.5, 44.7 ps at SS, TT, FF |
-| scan (own check) | full scan, 18 chains | all 18 shift, every `scan_out` known after reset | the same |
-| drop estimate at the feed points (own check) | 3% a rail | not run on this layout | VDD 1.19%, VSS 1.40%, estimate |
-| hand-off views (`make check_handoff`) | read alone, within the port budgets | pass, least 4.8 ps (input hold at FF) | pass, least 4.8 ps (input hold at FF) |
-
-A figure marked estimate rests on the kit's typical-only memory views or their power
-(specification, section "Memory views").
-
-ECO 2's own targets (`signoff/pwe_eco.toml`, set before the first run) and the release's:
-
-| target | bar or goal | release 1.5 |
+| target | specification | release 1.6 |
 |---|---|---|
-| cells added, removed, moved, resized (sign-off goals) | at most 0 each | 0 in the layout; the frozen check counts **4 added and 2 removed** for tie cells that gained or lost their one connection (`tool:` rows) |
-| nets rerouted (sign-off goal) | at most 100 | 40 |
-| setup at SS (sign-off goal) | at least +10 ps | +15.6 ps, estimate |
-| power at TT, workload (sign-off goal) | at most 137.2 mW | 132.6 mW, estimate |
-| masks that change | M1 to M4 and V1 to V4 | M1 to M4, V1 to V4, and M5 and V4 for one net (39.6 um of M5, two VIA45) |
-| base layers, ports, pins, pin order, outline, clock tree (frozen check) | as release 1.4 | as release 1.4 (17 of 17 items) |
-| spares (floorplan check) | those used named, the plan's verdicts on those left | 20 used; 14 free gates within 100 um of the corner's least served cell, **open** |
+| core clock, setup at SS, 5% OCV | 678 ps, slack at least 0 | +25.1 ps, estimate |
+| hold at SS, TT and FF | slack at least 0 | +22.0, +13.3 and +7.1 ps, estimate |
+| fabric clock, scan shift at 10 ns | both modes, every corner | met (36 of 36) |
+| port budgets | 270, 305, 340 and 900 ps against the mean clock arrival | met |
+| every port meets a buffer first (sign-off, electrical) | all ports | met |
+| throughput, VCs drawn at random (`workload`) | at most 4.0 core cycles a cell | 4.000 over eight engines, 4.000 over four |
+| static IR drop from the bumps | 3% a rail | VDD 1.44%, VSS 1.16%, estimate |
+| outline | fixed at RTL freeze | 529.362 x 313.470 um |
+| cells | about 85,000 | 93,084 synthesized, 119,906 routed |
+| cell area (sign-off goal) | at most 20,000 um2 | **20,479 um2, open** |
+| power at TT, workload (sign-off goal) | at most 137.2 mW | **137.9 mW, estimate, open** |
+| router violations, DRC, LVS | none, no class beyond a stock block's, clean | 0, pass, pass |
+| testbench, coverage, mutants | every run, sign-off bars | pass, 99.5% and 99.3%, 29 of 30 and 19 of 20 in control |
+| bank read path, each bank, every stage and gate enable (own check) | 5 cycles, no exception | worst +46.8 ps (bank 10, request stage), estimate |
+| clock-path slew, every tree pin (own check) | 60 ps, each corner and mode | 54.1, 46.0, 44.7 ps at SS, TT, FF |
+| scan (own check) | full scan, 18 chains | all 18 shift, every `scan_out` known after reset |
+| cells the layout adds (own check) | at most 4,000 hold buffers and 25,000 buffers and inverters | **4,037 hold buffers, open**; 24,583 buffers and inverters |
+| hand-off views (`make check_handoff`) | read alone, within the port budgets | pass, least 3.3 ps (input hold of `pkt_ready` at FF) |
 
 ## Status
 
 Closed:
 
-- Specification (`doc/plan.rst`, with the sections "Spare cells", "Area and power",
-  "Memory clock gates" and the control port's revision 0x50570102), interface description
-  (`doc/interface.rst`), review table (`doc/design_review.rst`, with the reviews of ECO 1,
-  releases 1.2 to 1.4 and ECO 2), both ECO methods (`doc/eco.rst`), a one-page floorplan note
-  with each bank's placement and read slack, the spare clusters and the spares that ECO 2
-  used (`doc/floorplan.rst`), and integration notes (`doc/integration.rst`).
-- RTL of every unit at full size, eight engines, a clock gate for each memory, and 32
-  revision tie cells; ECO 2's change as patches in `eco/` on the locked RTL, model and
-  testbench.
-- Reference model and self-checking testbench (`tb/README.rst`): the twelve runs pass on
-  release 1.4 and on the patched copy, whose run `commit_ranges` then runs `seq_zero`, the
-  erratum's test, which fails on release 1.4's RTL (run eco2-bench-1). Coverage is 99.5% of lines and 99.3% of branches, and the
-  mutant draw catches 29 of 30 and 20 of 20 in control logic, on both configurations.
+- Specification (`doc/plan.rst`), interface description (`doc/interface.rst`, revision
+  0x50570103), review table (`doc/design_review.rst`, with the sections of ECO 1, releases
+  1.2 to 1.4, ECO 2 and release 1.6), both ECO methods (`doc/eco.rst`), a one-page floorplan
+  note with each bank's placement and read slack (`doc/floorplan.rst`), and integration
+  notes (`doc/integration.rst`).
+- RTL of every unit at full size, eight engines, a clock gate for each memory, 48 spare cell
+  clusters and 32 revision tie cells.
+- Reference model and self-checking testbench (`tb/README.rst`): the twelve runs pass. The
+  refusal close's test (`no_timer_fill`, after `thresholds_timers`) and the random-order
+  rate checks of `workload` and `random_order` fail on release 1.5's RTL (runs dispatch-1
+  and the commit of `no_timer_fill`). Coverage is 99.5% of lines and 99.3% of
+  branches, and the mutant draw catches 29 of 30 and 19 of 20 in control logic.
 - The write crossbar's grant bound, proved by induction at two, four and eight engines
   (`make prove`, `tb/formal/README.rst`).
-- Synthesis proved equal to the RTL and the routed netlist to the synthesized one, for
-  release 1.4 and for the ECO.
-- Floorplan, grid, spare cell stage, scan (18 chains), clock trees, routing, the ECO stage,
-  GDS, and the ECO in the metal layers alone: spares chosen and connected by query, only the
-  changed nets routed with every other wire held, and no slew, capacitance or router fault.
-- CI: `make check` passes from a clean clone with an empty home folder, 10 of 10 steps,
-  the ECO's bench, stages and equivalence included, in 39 minutes beside the release run
-  (run ci-20 on 7d31f5d).
+- Synthesis proved equal to the RTL, and the routed netlist to the synthesized one.
+- Floorplan, grid, spare cell stage, scan (18 chains), clock trees, routing, the timing ECO
+  stage and GDS.
+- ECO 2 (release 1.5) signed off OPEN on its listed rows on its last commit 4db9838 (run
+  release-1.5-check). Its patches and stages stay in `eco/release-1.5` and `flow/`, outside
+  the build and CI (`doc/eco.rst`).
+- CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps, in 16
+  minutes beside the release run (run ci-21 on 6322898).
 
 Open:
 
-- Twelve AHB data ports meet ECO 2's gates on their port nets with no buffer first, against
-  sign-off's electrical rule (`tb/pending`). Taken behind the ports' hold buffers the
-  branches broke the slew and capacitance limits (run eco2-route-8), and the test on the
-  core clock missed setup (runs eco2-route-3 to eco2-route-5). The ports meet their budgets.
-- The frozen check counts 4 cells added and 2 removed: tie cells that gained or lost their
-  one connection (`tool:` rows in `tb/pending`). Its base layers item and the ECO stage's DEF
-  comparison find the same cells in the same places.
-- Round the AHB slave the spares left fall short of the spare plan (`tb/pending`).
-- Release 1.4's configuration: cell area 20,687 um2 against the goal of 20,000
-  (`tb/pending`), unchanged since release 1.4.
-- The release run's ECO sign-off ended in FAIL on the port item, which was listed only after
-  it; a `make signoff` on the last commit, which would read OPEN, was not run in time.
+@OPEN_ITEMS@
 
-Known weaknesses of ECO 2:
+Known weaknesses of release 1.6:
 
-- A net that loses a pin is routed whole, since the stage cannot cut a stub alone. The
-  buffered `ahb_hwdata[16]` lost its 39.6 um of M5 and two VIA45 that way, so the M5 and V4
-  masks change, and the frozen check's `except` covers that net wholly (review finding E-5).
-- Four leaves were taken on the bare port nets ahead of their hold buffers, so
-  `ahb_hwdata[17]`, `[18]`, `[30]` and `[31]` present 20 to 22 fF where they presented about
-  2.7 fF (integration notes, section "Control").
-- The zero test takes bit 15 of the address for the state table; a register added later at
-  an address with bit 15 set would see bit 16 of its data forced.
-- No bench write of `seq` has one of bits 18 to 29 set alone, so a mutant that drops one of
-  those bits from the zero test could pass (reasoned, not run).
-- The erratum's test runs after `commit_ranges` in one bench run, since sign-off takes at
-  most twelve runs, and its write in the first cycle served after the table clear is timed
-  to the reset's present latency.
-- Round the AHB slave 14 free spare gates are left within 100 um of the least served cell,
-  three of them of the NAND or NOR kind.
-- The spare choice rests on a small delay model fitted to this block's runs; the final
-  stage's extraction is what judges it, with no repair possible.
-- The same test on the core clock, ahead of `ctx_wdata`, missed setup by 146 to 227 ps on
-  every assignment of the spares tried: release 1.4's spares are x1 RVT cells 20 to 100 um
-  apart, and a patch of this depth on `core_clk` needs them closer (runs eco2-route-3 to
-  eco2-route-5).
+- With `timer` 0, an open packet on a VC that gets no further cell keeps its slots until a
+  commit closes it. If such packets hold every slot and cells come only to VCs with nothing
+  open, every cell is refused, since a refusal with nothing open closes nothing; free slots
+  held in other engines' prefetch (up to 16) can leave an engine in the same state. The
+  integration notes ask software to give each cell-mode VC a timer (reasoned, not run).
+- A CLP1 refusal cuts its VC's packet short, so a congested VC sends more, shorter packets.
+- The dispatch's launch sees its engine's `room` fall in the same cycle as the next launch,
+  with no cycle to spare; the assertions fail if a register is added on `room`.
+- With the traffic on four engines the intake's pool reached 6 of its 8 entries, and
+  `cell_ready` falls at 7 (run dispatch-1).
+- The mutant draw leaves one new survivor, `disp_valid` held high at one engine, which no
+  test can see since an idle bus shows beat 0, which no engine takes; it is argued in
+  `tb/README.rst` with a probe. Seeds 1 to 4 were not drawn on this RTL.
+- The bank read check allows a quarter period around a one-cycle requirement, so an easing
+  of a few ps by latency, uncertainty or derate would go unseen, and it reports no hold.
+- The zero test of ECO 2 takes bit 15 of the address for the state table; a register added
+  later at an address with bit 15 set would see bit 16 of its data forced. No bench write of
+  `seq` has one of bits 18 to 29 set alone, so a mutant that drops one of those bits from the
+  zero test could pass (reasoned, not run). The zero test runs after `commit_ranges` in one
+  bench run, since sign-off takes at most twelve runs.
 
-Known weaknesses carried from release 1.4:
+Known weaknesses carried from earlier releases:
 
 - The memories are timed on one typical view at every corner, with a 10% derate, and their
   power is that view's abstract figure, so setup, hold, the bank read slack, power and the
@@ -163,22 +138,26 @@ Known weaknesses carried from release 1.4:
   engine's two gates and fed three levels above their leaf, added after the tree is built.
   Where the buffer's input or a gate would read over 55 ps, the stage feeds it from lower in
   the tree and at last puts the gates back on their leaves, which takes their memories' lead
-  away (runs spares-1 to spares-3). On the release layout all eight kept their feed, at
-  47.9 ps at worst on placement estimates.
-- The views meet the input hold budgets at FF by 4.8 ps. The tree stage judges the context
+  away (runs spares-1 to spares-3). On release 1.4's layout all eight kept their feed, at
+  47.9 ps at worst on placement estimates; release 1.6's has 32 buffers ahead of 14 moved
+  gates.
+- The views meet the input hold budgets at FF by 3.3 ps (`pkt_ready`; release 1.4's by
+  4.8 ps). The tree stage judges the context
   memories' lead on placement estimates, and the routed layout reads it a few ps larger
   (review finding G-7). A layout whose estimates drift further can fail `make
   check_handoff`, which is the check that shows it.
 - The 32 buffers ahead of the context gates and the 8 shared buffers switch in every cycle
   (0.47 mW). Three of the 16 context memories have three buffers ahead of their gates, the
   lead cap's most; a layout on which one needed a fourth would stop the tree stage.
-- The flow repairs hold to 5 ps at register ends, and sign-off reads an estimated +6.7 ps
+- The flow repairs hold to 5 ps at register ends, and sign-off reads an estimated +7.1 ps
   at FF. Flat timing of a chip read hold inside a block a few ps worse than the block alone,
   so the margin left for that is small.
-- The routed clock trunks came within 4 ps of the 60 ps clock-path limit at SS (56.2 ps),
-  after the ECO stage sized two clock gates up from its aim of 57 ps.
-- Each spare flop's clock pin is on the clock net of its nearest register, up to 53 um
-  away, and 39 of the 48 sit behind a register group's clock gate. A patch that needs a
+- The routed clock trunks come within 6 ps of the 60 ps clock-path limit at SS (54.1 ps),
+  and the final stage sizes a clock gate up only to ICGx5. A spare flop far from every
+  register now looks past its nearest register's net when that net reads over 50 ps on
+  placement estimates (run layout-4), which read clock nets far above their routed slew.
+- Each spare flop's clock pin is on the clock net of one of its nearest registers, up to
+  57 um away, and 40 of the 48 sit behind a register group's clock gate. A patch that needs a
   free-running clock moves the pin, and a spare flop put to use is not scanned unless the
   patch also threads it into a chain.
 - The tie cell wrapper shares `rtl/pwe_clock_gate.sv` with the clock gate's, because the
@@ -224,6 +203,7 @@ Known weaknesses carried from release 1.4:
   though not by its comparison with sign-off or by the hand-off constraint check.
 
 ## Layout of the repository
+## Layout of the repository
 
 | folder | contents |
 |---|---|
@@ -235,7 +215,7 @@ Known weaknesses carried from release 1.4:
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `tools/` | everything that names the team's tools, with their versions and the step each runs |
-| `eco/` | ECO 2's patches to the RTL, model and testbench, applied to a copy in the build folder |
+| `eco/` | patches of an ECO to the RTL, model and testbench, applied to a copy in the build folder; none for release 1.6, and ECO 2's in `eco/release-1.5` |
 | `doc/` | specification, interface, floorplan note, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -256,17 +236,17 @@ one of its inputs changes.
     make memory_access  # each memory's accesses and clocked cycles on the workload run
     make bank_watch     # the bank model's slot watch on a gated clock, at 7 and 8 cycles
     make prove          # the write crossbar's grant bound, about 25 minutes
-    make eco_change     # ECO 2's stages on the release's routed database, in build/pwe/eco
-    make eco_changes    # the ECO's GDS by layer and via, and its netlist, against the release's
-    make signoff        # both layouts from nothing, the sign-off command and the own checks
+    make signoff        # the layout from nothing, the sign-off command and the own checks
 
 Releases 1.0 to 1.3 are rebuilt by `make signoff`, and their views by `make handoff`, in a
 checkout of their release commits with `build/` on an empty folder: 0cf7abf (1.0), dd3d326
 (1.1), a8b8a72 (1.2) and 9bb2390 (1.3). Their records are `runs/release-1.0.rst`,
 `runs/release-1.1.rst`, `runs/release-1.2.rst` and `runs/release-1.3-2.rst`; the earlier
 release 1.3 commit a738ddc, whose views fail the budget check, is recorded in
-`runs/release-1.3.rst`. Release 1.4's release commit is f02eae6 (`runs/release-1.4.rst`), and
-this checkout rebuilds release 1.4's layout too, byte for byte, before ECO 2 runs on it.
-Release 1.5's release commit is 7d31f5d (`runs/release-1.5.rst`).
+`runs/release-1.3.rst`. Release 1.4's release commit is f02eae6 (`runs/release-1.4.rst`). Release 1.5, release 1.4's
+layout with ECO 2, is rebuilt by `make signoff` in a checkout of 7d31f5d, its release commit
+(`runs/release-1.5.rst`), or of 4db9838, its last (`runs/release-1.5-check.rst`), where the
+ECO rules find ECO 2's patches in `eco/` and `make eco_change` and `make eco_changes` run
+its stages and comparisons. Release 1.6's release commit is 6322898 (`runs/release-1.6.rst`).
 
 The test command, which CI runs, is `make check`.
