@@ -860,21 +860,21 @@ size is what the spares are sized for.
 Each cluster holds the cells below, side by side in one row, 5.346 um wide. They are RVT,
 the lowest leakage of the kit's three threshold voltages.
 
-=============  ======================  =====  ==========
-role           cell                    count  area (um2)
-=============  ======================  =====  ==========
-inverter       ``INVx2_ASAP7_75t_R``   2      0.117
-buffer         ``BUFx4f_ASAP7_75t_R``  1      0.117
-NAND           ``NAND2x1_ASAP7_75t_R`` 2      0.175
-NOR            ``NOR2x1_ASAP7_75t_R``  2      0.175
-AOI            ``AOI21x1_ASAP7_75t_R`` 1      0.117
-OAI            ``OAI21x1_ASAP7_75t_R`` 1      0.117
-XOR            ``XOR2x1_ASAP7_75t_R``  1      0.175
-scan flop      ``SDFHx1_ASAP7_75t_R``  1      0.365
-tie low        ``TIELOx1_ASAP7_75t_R`` 1      0.044
-tie high       ``TIEHIx1_ASAP7_75t_R`` 1      0.044
-cluster                                13     1.443
-=============  ======================  =====  ==========
+=============  =========================  =====  ==========
+role           cell                       count  area (um2)
+=============  =========================  =====  ==========
+inverter       ``INVx2_ASAP7_75t_R``      2      0.117
+buffer         ``BUFx4f_ASAP7_75t_R``     1      0.117
+NAND           ``NAND2x1_ASAP7_75t_R``    2      0.175
+NOR            ``NOR2x1_ASAP7_75t_R``     2      0.175
+AOI            ``AOI21x1_ASAP7_75t_R``    1      0.117
+OAI            ``OAI21x1_ASAP7_75t_R``    1      0.117
+XOR            ``XOR2x1_ASAP7_75t_R``     1      0.175
+scan flop      ``SDFHx1_ASAP7_75t_R``     1      0.365
+tie low        ``TIELOx1_ASAP7_75t_R``    1      0.044
+tie high       ``TIEHIx1_ASAP7_75t_R``    1      0.044
+cluster                                   13     1.443
+=============  =========================  =====  ==========
 
 The buffer drives 100 um of wire: by the kit's wire estimate that is 17 fF and 3.2 kOhm,
 and at SS the BUFx4f gives about 72 ps of transition at its pin and 80 ps to the far end,

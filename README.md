@@ -30,14 +30,21 @@ kit's typical-only memory views are marked as estimates (specification, section 
 views").
 
 One `make signoff` from an empty build folder synthesizes `rtl/`, lays the block out, signs
-it off on `signoff/pwe.toml` and runs the project's own checks. @VERDICT_PARAGRAPH@
+it off on `signoff/pwe.toml` and runs the project's own checks. Run release-1.6 ended in **SIGNOFF FAIL** on
+its power goal (137.9 mW against 137.2, on a workload run whose traffic release 1.6 made
+heavier) beside the carried area goal, and its own checks on 4,037 hold buffers against the
+plan's 4,000. Both misses are now listed in `tb/pending` with their causes, and run
+release-1.6-2 on the release commit c960848 reads @RUN2@. Release 1.6 is **not signed off**.
+`make handoff` builds the hand-off views, and `make check_handoff` passes on them (least
+margin 3.3 ps, input hold of `pkt_ready` at FF; `runs/release-1.6.rst`).
 
 ## Targets and results
 
 Every figure is that of run `release-1.6` (`runs/release-1.6.rst`), which ran `make signoff
-SIGNOFF_FLAGS=--record` and then `make handoff check_handoff` from a clean clone of the
-release commit 6322898 with `build/` on a new empty folder. Later commits change only
-documents, records and `tb/pending`'s text. A figure marked estimate rests on the kit's
+SIGNOFF_FLAGS=--record` and then `make handoff check_handoff` from a clean clone of 6322898
+with `build/` on a new empty folder. The release commit c960848 adds the pending rows and
+the layout cell check's reading of them, and run release-1.6-2 on it rebuilt the same
+layout. A figure marked estimate rests on the kit's
 typical-only memory views or their power (specification, section "Memory views").
 
 | target | specification | release 1.6 |
@@ -90,7 +97,15 @@ Closed:
 
 Open:
 
-@OPEN_ITEMS@
+- Power at TT on the workload run: 137.9 mW, an estimate, against the goal of 137.2 mW
+  (`tb/pending`). The workload run now draws each cell's VC at random and loads four engines
+  alone in a second phase, which clocks the memories in 7.65% of the cycles against 6.6%; the
+  new RTL was not run on the old workload, so the split between traffic and design is not
+  measured.
+- Cell area: 20,479 um2 against the goal of 20,000 (`tb/pending`), carried since release
+  1.2 and smaller than release 1.4's 20,687.
+- Hold buffers: 4,037 against the plan's bar of 4,000 (`tb/pending`), after the routing
+  stage's setup repair resized 15,918 cells; a repair limited to failing paths was not tried.
 
 Known weaknesses of release 1.6:
 
@@ -247,6 +262,6 @@ release 1.3 commit a738ddc, whose views fail the budget check, is recorded in
 layout with ECO 2, is rebuilt by `make signoff` in a checkout of 7d31f5d, its release commit
 (`runs/release-1.5.rst`), or of 4db9838, its last (`runs/release-1.5-check.rst`), where the
 ECO rules find ECO 2's patches in `eco/` and `make eco_change` and `make eco_changes` run
-its stages and comparisons. Release 1.6's release commit is 6322898 (`runs/release-1.6.rst`).
+its stages and comparisons. Release 1.6's release commit is c960848 (`runs/release-1.6.rst`).
 
 The test command, which CI runs, is `make check`.
