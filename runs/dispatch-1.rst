@@ -124,9 +124,9 @@ Sign-off function checks
 ------------------------
 
 ``signoff run signoff/pwe.toml --only lock,design,bench,coverage,mutants`` on the mended RTL
-and bench::
+and bench, in a worktree outside the project's checkout, where the lock check is not
+applicable::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 10 s
     PASS  bench        16 of 16 items passed, 131 s
     PASS  coverage     3 of 3 items passed, 142 s
