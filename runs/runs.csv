@@ -134,3 +134,4 @@ layout-3,ce49fef,final,11.8,,8.4,,0,,,"The release flow on the RTL with ECO 2's 
 layout-4,ce49fef,final,25.1,,7.0,,0,,,"As layout-3 with the tree stage trying the eight nearest register nets for a spare flop whose net reads over 50 ps on placement estimates: spares 43 and 44 moved to a tree buffer's leaf (33.9 and 37.4 ps routed), and the final stage ended with no slew or capacitance fault."
 layout-5,0c66f7d,final,23.8,,7.1,,0,,,"Release 1.6's RTL (refusal close, three-beat dispatch) with layout-4's flow: the final stage ended with no slew or capacitance fault, router violations 0, make final in 475 s; the bank read check passes at +46.8 ps (request stage, bank 10) on the flow's extraction."
 ci-21,6322898,CI,,,,,,,,"bash .ci/run from a clean clone of release 1.6's commit with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE), beside the release run: 7 of 7 steps in 16 minutes (function 284 s, synthesis 57 s, layout 344 s, early 268 s); the ECO steps leave CI while eco/ holds no patch; final DEF identical to layout-5's and the release run's."
+ci-22,b9feee4,CI,,,,,,,,"bash .ci/run from a clean clone with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE) on the commit after release 1.6's documents, beside run release-1.6-2: 7 of 7 steps in 17 minutes (function 345 s, layout 344 s, early 268 s)."
