@@ -75,3 +75,28 @@ gives sign-off's slack within 1.0 ps::
       0 better for the chip
     PASS handoff_sdc_func: pwe_func.sdc alone gives the sign-off slack within 1.0 ps, at
       ports 1.0 ps, no endpoint unconstrained
+
+Run release-1.6-2
+-----------------
+
+A clean clone of the release commit c960848, with ``build/`` on a new empty folder, ran
+``make signoff`` (69 minutes, beside CI run ci-22 for its first 17). The final DEF is run
+release-1.6's (md5 6974aafa...), and the record check found every main figure as run
+release-1.6 wrote it::
+
+    OPEN  goals        3 of 5 items passed, 0 s
+            fail cell_area_um2: 20479 (at most 20000) [open: ...]
+            fail power_mw: 137.9 (at most 137.2) [open: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pwe (not signed off): 27 passed; open: goals; not applicable: lock,
+      frozen, antenna, rebuilt, levels, faults
+
+The own checks read as in run release-1.6, with the layout cell check OPEN on its listed row
+and the figures check OPEN with it::
+
+    OPEN layout_cells: hold buffers 4037 (bar 4000), added buffers inverters 24583 (bar
+      25000); hold_buffers listed in tb/pending
+    OPEN signoff_figures
+
+The hand-off views were not built again on this run: the layout is run release-1.6's, whose
+views passed ``make check_handoff``.

@@ -135,3 +135,5 @@ layout-4,ce49fef,final,25.1,,7.0,,0,,,"As layout-3 with the tree stage trying th
 layout-5,0c66f7d,final,23.8,,7.1,,0,,,"Release 1.6's RTL (refusal close, three-beat dispatch) with layout-4's flow: the final stage ended with no slew or capacitance fault, router violations 0, make final in 475 s; the bank read check passes at +46.8 ps (request stage, bank 10) on the flow's extraction."
 ci-21,6322898,CI,,,,,,,,"bash .ci/run from a clean clone of release 1.6's commit with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE), beside the release run: 7 of 7 steps in 16 minutes (function 284 s, synthesis 57 s, layout 344 s, early 268 s); the ECO steps leave CI while eco/ holds no patch; final DEF identical to layout-5's and the release run's."
 ci-22,b9feee4,CI,,,,,,,,"bash .ci/run from a clean clone with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE) on the commit after release 1.6's documents, beside run release-1.6-2: 7 of 7 steps in 17 minutes (function 345 s, layout 344 s, early 268 s)."
+release-1.6,6322898,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6 from a clean clone: make signoff SIGNOFF_FLAGS=--record ended in SIGNOFF FAIL on the power goal (137.9 mW against 137.2, on the heavier random-order workload run), with the area goal open as listed; own checks pass but the layout cell count (4,037 hold buffers against 4,000); make handoff check_handoff passes, least 3.3 ps (pkt_ready input hold at FF); runs/release-1.6.rst."
+release-1.6-2,c960848,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6's release commit with both misses listed: make signoff from a clean clone rebuilt run release-1.6's layout byte for byte, record 17 of 17, SIGNOFF OPEN on the power and area goals; own checks OPEN on the listed hold buffer bar; runs/release-1.6.rst."

@@ -34,7 +34,9 @@ it off on `signoff/pwe.toml` and runs the project's own checks. Run release-1.6 
 its power goal (137.9 mW against 137.2, on a workload run whose traffic release 1.6 made
 heavier) beside the carried area goal, and its own checks on 4,037 hold buffers against the
 plan's 4,000. Both misses are now listed in `tb/pending` with their causes, and run
-release-1.6-2 on the release commit c960848 reads @RUN2@. Release 1.6 is **not signed off**.
+release-1.6-2 on the release commit c960848 reads **SIGNOFF OPEN**
+on the power and area goals alone, with every own check passing but the listed hold buffer
+bar. Release 1.6 is **not signed off**.
 `make handoff` builds the hand-off views, and `make check_handoff` passes on them (least
 margin 3.3 ps, input hold of `pkt_ready` at FF; `runs/release-1.6.rst`).
 
