@@ -30,15 +30,15 @@ kit's typical-only memory views are marked as estimates (specification, section 
 views").
 
 One `make signoff` from an empty build folder synthesizes `rtl/`, lays the block out, signs
-it off on `signoff/pwe.toml` and runs the project's own checks. Run release-1.6 ended in **SIGNOFF FAIL** on
-its power goal (137.9 mW against 137.2, on a workload run whose traffic release 1.6 made
-heavier) beside the carried area goal, and its own checks on 4,037 hold buffers against the
-plan's 4,000. Both misses are now listed in `tb/pending` with their causes, and run
-release-1.6-2 on the release commit c960848 reads **SIGNOFF OPEN**
-on the power and area goals alone, with every own check passing but the listed hold buffer
-bar. Release 1.6 is **not signed off**.
-`make handoff` builds the hand-off views, and `make check_handoff` passes on them (least
-margin 3.3 ps, input hold of `pkt_ready` at FF; `runs/release-1.6.rst`).
+it off on `signoff/pwe.toml` and runs the project's own checks. Run release-1.6 ended in
+**SIGNOFF FAIL** on its power goal (137.9 mW against 137.2, on a workload run whose traffic
+release 1.6 changed) beside the carried area goal, and its own checks on 4,037 hold
+buffers against the plan's 4,000. Both misses are now listed in `tb/pending` with their
+causes, and run release-1.6-2 on the release commit c960848 reads **SIGNOFF OPEN** on the
+power and area goals alone, with every own check passing but the listed hold buffer bar.
+Release 1.6 is **not signed off**. `make handoff` builds the hand-off views, and `make
+check_handoff` passes on them (least margin 3.3 ps, input hold of `pkt_ready` at FF;
+`runs/release-1.6.rst`).
 
 ## Targets and results
 
@@ -46,8 +46,8 @@ Every figure is that of run `release-1.6` (`runs/release-1.6.rst`), which ran `m
 SIGNOFF_FLAGS=--record` and then `make handoff check_handoff` from a clean clone of 6322898
 with `build/` on a new empty folder. The release commit c960848 adds the pending rows and
 the layout cell check's reading of them, and run release-1.6-2 on it rebuilt the same
-layout. A figure marked estimate rests on the kit's
-typical-only memory views or their power (specification, section "Memory views").
+layout. A figure marked estimate rests on the kit's typical-only memory views or their power
+(specification, section "Memory views").
 
 | target | specification | release 1.6 |
 |---|---|---|
@@ -83,8 +83,8 @@ Closed:
   clusters and 32 revision tie cells.
 - Reference model and self-checking testbench (`tb/README.rst`): the twelve runs pass. The
   refusal close's test (`no_timer_fill`, after `thresholds_timers`) and the random-order
-  rate checks of `workload` and `random_order` fail on release 1.5's RTL (runs dispatch-1
-  and the commit of `no_timer_fill`). Coverage is 99.5% of lines and 99.3% of
+  rate checks of `workload` and `random_order` fail on release 1.5's RTL (run dispatch-1
+  and commit 1c58efa). Coverage is 99.5% of lines and 99.3% of
   branches, and the mutant draw catches 29 of 30 and 19 of 20 in control logic.
 - The write crossbar's grant bound, proved by induction at two, four and eight engines
   (`make prove`, `tb/formal/README.rst`).
@@ -95,7 +95,8 @@ Closed:
   release-1.5-check). Its patches and stages stay in `eco/release-1.5` and `flow/`, outside
   the build and CI (`doc/eco.rst`).
 - CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps, in 16
-  minutes beside the release run (run ci-21 on 6322898).
+  to 17 minutes beside the release runs (run ci-21 on 6322898, run ci-22 on b9feee4; the
+  later commits change records alone).
 
 Open:
 
@@ -140,17 +141,19 @@ Known weaknesses carried from earlier releases:
   the memory paths again, and compute power again, with the real memories' views
   (integration notes, section "Hand-off views").
 - The tree builder balances the tree against the memory gates' branches, each a gate and a
-  buffer, so the registers' mean insertion delay at SS is 439 ps against 380 ps in
-  release 1.2, and the chip's clock must be balanced against that (integration notes,
-  section "Clocks"). Trees built with the memories off their gates kept 1.2's depth but
+  buffer. The registers' mean insertion delay at SS was up to 439 ps in releases 1.3 and
+  1.4 against 380 ps in release 1.2, and is 389.1 ps on release 1.6's layout, against which
+  the chip's clock must be balanced (integration notes, section "Clocks"). Trees built with the memories off their gates kept 1.2's depth but
   needed two to three times the hold buffers (runs gate-5 to gate-7).
 - An open memory gate passes every bench run and is caught only by `make memory_access`,
   which holds every memory to one clock edge an access.
 - The bank model's slot watch judges nothing in a bench run without `+period_ns`, and says
   so in one line (review finding S-3). Every run of the testbench, in the simulator and in
   sign-off, is given the period.
-- The link memory's gate enable is the tightest enable path (58.1 ps at SS on run gate-4),
-  through the OR of the eight engines' link requests and the chain grant.
+- The link memory's gate enable was the tightest enable path on run gate-4 (58.1 ps at SS),
+  through the OR of the eight engines' link requests and the chain grant. On release 1.6
+  the bank read check finds the write crossbar's half data gate enable, from the builder's
+  request registers, at 45.6 ps.
 - The context memories are clocked ahead of their registers through a buffer shared by an
   engine's two gates and fed three levels above their leaf, added after the tree is built.
   Where the buffer's input or a gate would read over 55 ps, the stage feeds it from lower in
@@ -159,8 +162,7 @@ Known weaknesses carried from earlier releases:
   47.9 ps at worst on placement estimates; release 1.6's has 32 buffers ahead of 14 moved
   gates.
 - The views meet the input hold budgets at FF by 3.3 ps (`pkt_ready`; release 1.4's by
-  4.8 ps). The tree stage judges the context
-  memories' lead on placement estimates, and the routed layout reads it a few ps larger
+  4.8 ps). The tree stage judges the context memories' lead on placement estimates, and the routed layout reads it a few ps larger
   (review finding G-7). A layout whose estimates drift further can fail `make
   check_handoff`, which is the check that shows it.
 - The 32 buffers ahead of the context gates and the 8 shared buffers switch in every cycle
@@ -220,7 +222,6 @@ Known weaknesses carried from earlier releases:
   though not by its comparison with sign-off or by the hand-off constraint check.
 
 ## Layout of the repository
-## Layout of the repository
 
 | folder | contents |
 |---|---|
@@ -260,10 +261,11 @@ checkout of their release commits with `build/` on an empty folder: 0cf7abf (1.0
 (1.1), a8b8a72 (1.2) and 9bb2390 (1.3). Their records are `runs/release-1.0.rst`,
 `runs/release-1.1.rst`, `runs/release-1.2.rst` and `runs/release-1.3-2.rst`; the earlier
 release 1.3 commit a738ddc, whose views fail the budget check, is recorded in
-`runs/release-1.3.rst`. Release 1.4's release commit is f02eae6 (`runs/release-1.4.rst`). Release 1.5, release 1.4's
-layout with ECO 2, is rebuilt by `make signoff` in a checkout of 7d31f5d, its release commit
-(`runs/release-1.5.rst`), or of 4db9838, its last (`runs/release-1.5-check.rst`), where the
-ECO rules find ECO 2's patches in `eco/` and `make eco_change` and `make eco_changes` run
-its stages and comparisons. Release 1.6's release commit is c960848 (`runs/release-1.6.rst`).
+`runs/release-1.3.rst`. Release 1.4's release commit is f02eae6 (`runs/release-1.4.rst`).
+Release 1.5, release 1.4's layout with ECO 2, is rebuilt by `make signoff` in a checkout of
+7d31f5d, its release commit (`runs/release-1.5.rst`), or of 4db9838, its last
+(`runs/release-1.5-check.rst`), where the ECO rules find ECO 2's patches in `eco/` and `make
+eco_change` and `make eco_changes` run its stages and comparisons. Release 1.6's release
+commit is c960848 (`runs/release-1.6.rst`).
 
 The test command, which CI runs, is `make check`.
