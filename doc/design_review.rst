@@ -775,6 +775,10 @@ Weaknesses found, without a failing case:
   Reasoned, not run.
 - A CLP1 refusal now cuts its VC's packet short, so a congested VC sends more, shorter
   packets.
+- The model cannot tell which cell a full buffer refuses. On a VC where refusals are
+  expected it takes a short packet as a refusal close and the VC's next cell as the refused
+  one, and a refusal close whose packet leaves after the timer's deadline is counted as a
+  timer close.
 - The launch of a cell on the dispatch bus sees its engine's ``room`` fall in the same cycle
   as the next launch, with no cycle to spare. The assertions of the intake and the engines
   fail if a register is added on ``room``.

@@ -249,7 +249,7 @@ foreach name $leaf_names {
 }
 
 # SPARE FLOPS
-# Each spare flop's clock pin leaves its cluster's tie net for the clock net of the nearest
+# Each spare flop's clock pin leaves its cluster's tie net for the clock net of a nearby
 # register, gated or not, so that the net takes one clock pin and a few um of wire more. A
 # patch that needs another clock moves the pin to a net of that clock nearby. Taken into
 # the tree as sinks before it was built, the 48 flops in sink-free places changed the tree,
@@ -349,7 +349,7 @@ foreach inst $spare_flops {
     estimate_parasitics -placement
     set best_slew [net_clock_slew $best]
   }
-  puts [format "%s clocked from %s, %.1f um from its nearest register, %.1f ps at its net's pins" \
+  puts [format "%s clocked from %s, %.1f um from that net's nearest register, %.1f ps at its pins" \
     [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}] $best_slew]
 }
 

@@ -61,8 +61,9 @@ proc bits {name count} {
 
 set request_registers [cells [list u_builder.rd_req {*}[bits u_builder.rd_bank 4] {*}[bits u_builder.rd_row 8]]]
 
+# The registers that drive a bank memory's enable, write enable and address
 proc command_registers {bank} {
-  cells [list "u_wxbar.bank_ce\[$bank\]" "u_wxbar.bank_we\[$bank\]" "u_wxbar.bank_rd_sel\[$bank\]" \
+  cells [list "u_wxbar.bank_ce\[$bank\]" "u_wxbar.bank_we\[$bank\]" \
     {*}[lrange [bits u_wxbar.bank_addr 128] [expr {8 * $bank}] [expr {8 * $bank + 7}]]]
 }
 
@@ -248,9 +249,8 @@ for {set bank 0} {$bank < 16} {incr bank} {
   set row_data [cells [bits "u_rxbar.g_row\[$row\].data" 256]]
   set builder_data [cells [bits u_rxbar.rd_data 256]]
 
-  time_stage "request $bank" $request_registers [pins [command_registers $bank] D]
-  time_stage "command $bank" [cells [list "u_wxbar.bank_ce\[$bank\]" "u_wxbar.bank_we\[$bank\]" \
-    {*}[lrange [bits u_wxbar.bank_addr 128] [expr {8 * $bank}] [expr {8 * $bank + 7}]]]] \
+  time_stage "request $bank" $request_registers [pins [concat [command_registers $bank] $select] D]
+  time_stage "command $bank" [command_registers $bank] \
     [concat [pins $macro ce_in] [pins $macro we_in] [pins $macro addr_in*]]
   time_stage "select $bank" $select [pins [concat $read_taken $capture] D]
   time_stage "memory_gate $bank" $enable [gate_enables $macro clk]

@@ -118,6 +118,9 @@ Known weaknesses of release 1.6:
   held in other engines' prefetch (up to 16) can leave an engine in the same state. The
   integration notes ask software to give each cell-mode VC a timer (reasoned, not run).
 - A CLP1 refusal cuts its VC's packet short, so a congested VC sends more, shorter packets.
+- The model cannot tell which cell a full buffer refuses: where refusals are expected it
+  takes a short packet as a refusal close, and one that leaves after the timer's deadline as
+  a timer close (review table, "Release 1.6").
 - The dispatch's launch sees its engine's `room` fall in the same cycle as the next launch,
   with no cycle to spare; the assertions fail if a register is added on `room`.
 - With the traffic on four engines the intake's pool reached 6 of its 8 entries, and
