@@ -130,9 +130,9 @@ eco2-route-8,127f024,ECO,14.2,,7.0,,0,,,"Run release-1.5's ECO sign-off failed e
 release-1.5,7d31f5d,sign-off,15.6,,6.9,,0,20687,119651,"Release run from a clean clone of 7d31f5d: make signoff rebuilt release 1.4 (SIGNOFF OPEN on the area goal, record 16 of 16, final DEF as before) and ECO 2 (final DEF as run eco2-route-7); the ECO's sign-off ended in SIGNOFF FAIL on electrical port_buffers, 12 AHB data ports meeting the patch's gates unbuffered, with goals open on the two tool rows; every own check on both layouts passes; runs/release-1.5.rst."
 bank-read-1,80fc04d,own check,,,,,,,,"scripts/bank_read_slack.tcl on the routed layout of commit 4db9838: every stage and gate enable of each bank read, and the request registers' loop and gate enables, pass; worst 32.1 ps on bank 15's request stage (the old check read 77.9 ps), request registers to the write crossbar's gate enable 19.6 ps; no exception in the timer on the read; fails on each of 10 constraint copies and BANK_PERIOD=620; runs/bank-read-1.rst."
 release-1.5-check,4db9838,sign-off,15.6,,6.9,,0,20687,119651,"ECO 2 sign-off on release 1.5's last commit from a clean clone (release 1.4 built, its own sign-off left out): SIGNOFF OPEN on the listed port_buffers and the two tool: goal rows, which the command's version 1.6d still counts; both final DEFs as in run release-1.5; ECO own checks pass; runs/release-1.5-check.rst."
-layout-3,ce49fef,final,11.8,,8.4,,0,,,"The release flow on the RTL with ECO 2's fix and ID 0x50570103: the final stage stopped on 24 clock pins over the 60 ps limit (65.3 ps at spare_44_flop, 79 um from its nearest register on a pair gate's ICGx5 net, which can take no larger size). Setup and hold are the flow's after the final stage's repair."
-layout-4,ce49fef,final,25.1,,7.0,,0,,,"As layout-3 with the tree stage trying the eight nearest register nets for a spare flop whose net reads over 50 ps on placement estimates: spares 43 and 44 moved to a tree buffer's leaf (33.9 and 37.4 ps routed), and the final stage ended with no slew or capacitance fault."
-layout-5,0c66f7d,final,23.8,,7.1,,0,,,"Release 1.6's RTL (refusal close, three-beat dispatch) with layout-4's flow: the final stage ended with no slew or capacitance fault, router violations 0, make final in 475 s; the bank read check passes at +46.8 ps (request stage, bank 10) on the flow's extraction."
+layout-3,ce49fef,final,11.8,,8.4,,0,,,"The release flow on the RTL with ECO 2's fix and ID 0x50570103: the final stage stopped on 24 clock pins over the 60 ps limit (65.3 ps at spare_44_flop, 79 um from its nearest register on a pair gate's ICGx5 net, which can take no larger size). Setup and hold are the flow's after the final stage's repair. runs/layout-3.rst."
+layout-4,ce49fef,final,25.1,,7.0,,0,,,"As layout-3 with the tree stage trying the eight nearest register nets for a spare flop whose net reads over 50 ps on placement estimates: spares 43 and 44 moved to a tree buffer's leaf (33.9 and 37.4 ps routed), and the final stage ended with no slew or capacitance fault; runs/layout-3.rst."
+layout-5,0c66f7d,final,23.8,,7.1,,0,,,"Release 1.6's RTL (refusal close, three-beat dispatch) with layout-4's flow: the final stage ended with no slew or capacitance fault, router violations 0, make final in 475 s; the bank read check passes at +46.8 ps (request stage, bank 10) on the flow's extraction; runs/layout-3.rst."
 ci-21,6322898,CI,,,,,,,,"bash .ci/run from a clean clone of release 1.6's commit with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE), beside the release run: 7 of 7 steps in 16 minutes (function 284 s, synthesis 57 s, layout 344 s, early 268 s); the ECO steps leave CI while eco/ holds no patch; final DEF identical to layout-5's and the release run's."
 ci-22,b9feee4,CI,,,,,,,,"bash .ci/run from a clean clone with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE) on the commit after release 1.6's documents, beside run release-1.6-2: 7 of 7 steps in 17 minutes (function 345 s, layout 344 s, early 268 s)."
 release-1.6,6322898,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6 from a clean clone: make signoff SIGNOFF_FLAGS=--record ended in SIGNOFF FAIL on the power goal (137.9 mW against 137.2, on the heavier random-order workload run), with the area goal open as listed; own checks pass but the layout cell count (4,037 hold buffers against 4,000); make handoff check_handoff passes, least 3.3 ps (pkt_ready input hold at FF); runs/release-1.6.rst."
