@@ -137,3 +137,4 @@ ci-21,6322898,CI,,,,,,,,"bash .ci/run from a clean clone of release 1.6's commit
 ci-22,b9feee4,CI,,,,,,,,"bash .ci/run from a clean clone with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE) on the commit after release 1.6's documents, beside run release-1.6-2: 7 of 7 steps in 17 minutes (function 345 s, layout 344 s, early 268 s)."
 release-1.6,6322898,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6 from a clean clone: make signoff SIGNOFF_FLAGS=--record ended in SIGNOFF FAIL on the power goal (137.9 mW against 137.2, on the heavier random-order workload run), with the area goal open as listed; own checks pass but the layout cell count (4,037 hold buffers against 4,000); make handoff check_handoff passes, least 3.3 ps (pkt_ready input hold at FF); runs/release-1.6.rst."
 release-1.6-2,c960848,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6's release commit with both misses listed: make signoff from a clean clone rebuilt run release-1.6's layout byte for byte, record 17 of 17, SIGNOFF OPEN on the power and area goals; own checks OPEN on the listed hold buffer bar; runs/release-1.6.rst."
+ci-23,887bda8,CI,,,,,,,,"bash .ci/run from a clean clone with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE) after the bank read check's command registers went into one procedure and the tree stage's comment and log line changed: 7 of 7 steps in 16 minutes; final DEF identical to release 1.6's (md5 6974aafa...) and the bank read check passing."

@@ -46,8 +46,11 @@ Every figure is that of run `release-1.6` (`runs/release-1.6.rst`), which ran `m
 SIGNOFF_FLAGS=--record` and then `make handoff check_handoff` from a clean clone of 6322898
 with `build/` on a new empty folder. The release commit c960848 adds the pending rows and
 the layout cell check's reading of them, and run release-1.6-2 on it rebuilt the same
-layout. A figure marked estimate rests on the kit's typical-only memory views or their power
-(specification, section "Memory views").
+layout. Later commits change documents and records, a comment and a log line of the
+tree stage and the bank read check's list of command registers, whose report on release
+1.6's layout is unchanged; run ci-23 on 887bda8 rebuilt the same layout. A figure marked
+estimate rests on the kit's typical-only memory views or their power (specification, section
+"Memory views").
 
 | target | specification | release 1.6 |
 |---|---|---|
@@ -95,8 +98,8 @@ Closed:
   release-1.5-check). Its patches and stages stay in `eco/release-1.5` and `flow/`, outside
   the build and CI (`doc/eco.rst`).
 - CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps, in 16
-  to 17 minutes beside the release runs (run ci-21 on 6322898, run ci-22 on b9feee4; the
-  later commits change records alone).
+  to 17 minutes (runs ci-21 on 6322898 and ci-22 on b9feee4, beside the release runs, and
+  ci-23 on 887bda8, which rebuilt release 1.6's layout byte for byte).
 
 Open:
 
