@@ -55,9 +55,9 @@
       "+test=ahb_stall",
       "+test=reconfig",
       "+test=first_packets",
-      "+test=thresholds_timers +then=no_timer_fill",
+      "+test=thresholds_timers",
       "+test=misframe",
-      "+test=commit_ranges +then=seq_zero"
+      "+test=commit_ranges"
     ]
   },
   "spec": "doc/plan.rst",

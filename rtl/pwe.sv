@@ -88,7 +88,6 @@ module pwe #(
   logic [1:0]            disp_beat;
   logic [127:0]          disp_data;
   logic [10:0]           disp_vc;
-  logic [3:0]            disp_header;
   logic [ENGINES-1:0]    engine_room;
   logic [ENGINES-1:0]    engine_init_done;
   logic                  init_done;
@@ -183,7 +182,6 @@ module pwe #(
     .disp_beat    (disp_beat),
     .disp_data    (disp_data),
     .disp_vc      (disp_vc),
-    .disp_header  (disp_header),
     .engine_room  (engine_room),
     .events       (intake_events)
   );
@@ -202,7 +200,6 @@ module pwe #(
       .disp_beat   (disp_beat),
       .disp_data   (disp_data),
       .disp_vc     (disp_vc),
-      .disp_header (disp_header),
       .room        (engine_room[engine]),
       .now         (now),
       .slot_avail  (slot_avail[engine]),

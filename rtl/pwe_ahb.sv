@@ -126,20 +126,11 @@ module pwe_ahb (
     .gclk    (request_clk)
   );
 
-  // The master holds hwdata through the wait states, so it is still valid at issue. A write
-  // of seq 0 to the state table goes to the core as seq 1, because a packet numbered 0 would
-  // be read as unsequenced at the far end. Bit 15 of the address marks the state table, and
-  // the core ignores the data of every other state table access.
-  logic        seq_zero;
-  logic [31:0] core_word;
-
-  assign seq_zero = access_addr[15] & (hwdata[31:16] == 16'd0);
-  assign core_word = {hwdata[31:17], hwdata[16] | seq_zero, hwdata[15:0]};
-
+  // The master holds hwdata through the wait states, so it is still valid at issue.
   always_ff @(posedge request_clk) begin
     xaddr <= access_addr;
     xwrite <= access_write;
-    xwdata <= core_word;
+    xwdata <= hwdata;
   end
 
   // ANSWER REGISTER

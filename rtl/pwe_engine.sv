@@ -13,7 +13,6 @@ module pwe_engine #(
   input  logic [1:0]   disp_beat,
   input  logic [127:0] disp_data,
   input  logic [10:0]  disp_vc,
-  input  logic [3:0]   disp_header,
   output logic         room,
 
   input  logic [11:0]  now,
@@ -95,7 +94,6 @@ module pwe_engine #(
     .disp_beat      (disp_beat),
     .disp_data      (disp_data),
     .disp_vc        (disp_vc),
-    .disp_header    (disp_header),
     .room           (room),
     .take           (issue_cell),
     .ready          (cell_ready),
@@ -358,7 +356,6 @@ module pwe_engine #(
   logic        clp_refused;
   logic        refuse_clp;
   logic        refuse_buffer;
-  logic        refuse_close;
   logic        store;
   logic        sdu_abort;
   logic        close_count;
@@ -405,10 +402,6 @@ module pwe_engine #(
   assign close_count = store & mode_cells & count_reached;
   assign sdu_end = store & mode_sdu & cell_last;
 
-  // A refused cell sends the open packet of a cell-mode VC as a timer close does. Without
-  // it a VC with timer 0 keeps its slots while every later cell is refused.
-  assign refuse_close = mode_cells & (refuse_clp | refuse_buffer) & run.open;
-
   // Sweep and commit outcomes
   assign sweep_close = op_sweep & expired & ~mode_off;
   assign commit = op_access & op_write & ~op_table;
@@ -416,9 +409,9 @@ module pwe_engine #(
   assign commit_refused = commit_close & run.open & desc_full;
 
   // Actions
-  assign push = close_count | sdu_end | (sdu_abort & run.open) | refuse_close | sweep_close | (commit_close & run.open & ~desc_full);
+  assign push = close_count | sdu_end | (sdu_abort & run.open) | sweep_close | (commit_close & run.open & ~desc_full);
   assign discard = mode_sdu & (sdu_abort | sweep_close | commit_close);
-  assign clear = close_count | sdu_end | sdu_abort | refuse_close | (sdu_skip & cell_last) | sweep_close | (commit_close & ~commit_refused);
+  assign clear = close_count | sdu_end | sdu_abort | (sdu_skip & cell_last) | sweep_close | (commit_close & ~commit_refused);
   assign state_write = store | clear | (op_access & op_write & op_table);
 
   // CRC advance over one cell, from the preset at an SDU's first cell
@@ -700,7 +693,7 @@ module pwe_engine #(
       one_operation: assert (3'(stage_read) + 3'(stage_fetch) + 3'(stage_decide) + 3'(stage_build) + 3'(stage_write) <= 3'd1);
       parked_not_overwritten: assert (!(stage_build && dec_push) || !desc_full);
       valid_only_when_parked: assert (!desc_valid || desc_full);
-      cell_for_this_engine: assert (!(disp_valid && disp_beat == 2'd1) || engine_of(disp_vc, ENGINE_BITS) == 3'(INDEX));
+      cell_for_this_engine: assert (!(disp_valid && disp_beat == 2'd0) || engine_of(disp_vc, ENGINE_BITS) == 3'(INDEX));
       access_for_this_engine: assert (!ctx_req || engine_of(ctx_vc, ENGINE_BITS) == 3'(INDEX));
       slot_held_until_take: assert (!slot_take || (slot_avail && slot_next == write_slot));
       closed_state_empty: assert (!stage_decide || run.open || run.cells == 8'd0);

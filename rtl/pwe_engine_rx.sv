@@ -10,7 +10,6 @@ module pwe_engine_rx (
   input  logic [1:0]   disp_beat,
   input  logic [127:0] disp_data,
   input  logic [10:0]  disp_vc,
-  input  logic [3:0]   disp_header,
   output logic         room,
 
   // CELL TO THE CONTEXT PIPELINE
@@ -25,7 +24,7 @@ module pwe_engine_rx (
   output logic         length_nonzero
 );
 
-  logic [3:1]   beat_take;
+  logic [3:0]   beat_take;
   logic         full;
   logic         full_next;
   logic         fold;
@@ -43,14 +42,14 @@ module pwe_engine_rx (
   logic         last_clock;
 
   // BEAT CAPTURE
-  for (genvar beat = 1; beat < 4; beat++) begin : g_take
+  for (genvar beat = 0; beat < 4; beat++) begin : g_take
     assign beat_take[beat] = disp_valid & (disp_beat == 2'(beat));
   end
 
   always_ff @(posedge clk) begin
-    if (beat_take[1]) begin
+    if (beat_take[0]) begin
       vc <= disp_vc;
-      header <= disp_header;
+      header <= disp_data[3:0];
     end
   end
 
@@ -123,7 +122,7 @@ module pwe_engine_rx (
   end
 
   // CELL STATE
-  assign full_next = (full | beat_take[1]) & ~take;
+  assign full_next = (full | beat_take[0]) & ~take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,9 +145,9 @@ module pwe_engine_rx (
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      first_beat_with_room: assert (!beat_take[1] || room);
+      beat0_with_room: assert (!beat_take[0] || room);
       take_when_ready: assert (!take || ready);
-      payload_in_cell: assert (!(|beat_take[3:2]) || (full && !ready));
+      payload_in_cell: assert (!(|beat_take[3:1]) || (full && !ready));
     end
   end
 

@@ -15,7 +15,6 @@ module pwe_intake #(
   output logic [1:0]                 disp_beat,
   output logic [127:0]               disp_data,
   output logic [10:0]                disp_vc,
-  output logic [3:0]                 disp_header,
   input  logic [ENGINES-1:0]         engine_room,
   output logic [pwe_pkg::EVENTS-1:0] events
 );
@@ -145,20 +144,21 @@ module pwe_intake #(
   end
 
   // POOL
-  // Beat 0 keeps only the VC and the PTI and CLP bits, all that an engine takes of it.
+  // Beat 0 keeps only the VC, port and ATM header, since a good cell has its reserved
+  // bits zero.
   logic [ENTRIES-1:0]             pool_valid;
   logic [ENTRIES-1:0]             fill_select;      // entry taking the current cell
   logic [2:0]                     fill_index;
   logic [ENTRIES-1:0]             fill_done;
   logic [ENTRIES-1:0]             send_done;
   logic [ENTRIES-1:0]             valid_next;
-  logic [ENTRIES-1:0][14:0]       pool_tag;
+  logic [ENTRIES-1:0][48:0]       pool_tag;
   logic [ENTRIES-1:0][2:0][127:0] pool_payload;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic [3:0]        beat_load;
     logic [3:0]        beat_clk;
-    logic [14:0]       tag;
+    logic [48:0]       tag;
     logic [2:0][127:0] payload;
 
     assign beat_load[0] = take_first & fill_select[entry];
@@ -176,7 +176,7 @@ module pwe_intake #(
     end
 
     always_ff @(posedge beat_clk[0]) begin
-      tag <= {in_data[122:112], in_data[3:0]};
+      tag <= {in_data[122:112], in_data[109:104], in_data[31:0]};
     end
 
     for (genvar beat = 1; beat < 4; beat++) begin : g_payload
@@ -300,10 +300,8 @@ module pwe_intake #(
   end
 
   // DISPATCH
-  // Beats 1 to 3 go on the bus, with the VC and header beside them. A cell is chosen two
-  // cycles before its beat 1 is on the bus, and only that beat lowers the engine's room. Room
-  // is low from the next cycle, the one in which send_last lets the next cell launch, so that
-  // launch cannot pick the same engine. There is no cycle to spare.
+  // A cell is chosen two cycles before its beat 0 is on the bus. The engine's room stays
+  // high until then, because only that beat 0 lowers it.
   logic                send_busy;
   logic [ENTRIES-1:0]  send_select;
   logic [ENGINES-1:0]  send_engine;
@@ -351,7 +349,7 @@ module pwe_intake #(
       send_busy <= 1'b1;
       send_select <= launch_select;
       send_engine <= launch_grant;
-      send_beat <= 2'd1;
+      send_beat <= 2'd0;
       turn <= turn_next;
     end else if (send_busy) begin
       send_busy <= ~send_last;
@@ -361,18 +359,21 @@ module pwe_intake #(
 
   // DISPATCH BUS
   logic [127:0] beat_data;
-  logic [14:0]  beat_tag;
-  logic [3:1]   beat_select;
+  logic [10:0]  beat_vc;
+  logic [3:0]   beat_select;
   logic         bus_clk;
 
   always_comb begin
-    for (int beat = 1; beat < 4; beat++) begin
+    for (int beat = 0; beat < 4; beat++) begin
       beat_select[beat] = send_beat == 2'(beat);
     end
     beat_data = '0;
-    beat_tag = '0;
+    beat_vc = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      beat_tag = beat_tag | ({15{send_select[entry]}} & pool_tag[entry]);
+      beat_vc = beat_vc | ({11{send_select[entry]}} & pool_tag[entry][48:38]);
+      beat_data = beat_data | ({128{send_select[entry] & beat_select[0]}}
+                               & {5'd0, pool_tag[entry][48:38], 2'd0, pool_tag[entry][37:32],
+                                  72'd0, pool_tag[entry][31:0]});
       for (int beat = 1; beat < 4; beat++) begin
         beat_data = beat_data | ({128{send_select[entry] & beat_select[beat]}}
                                  & pool_payload[entry][beat - 1]);
@@ -401,14 +402,14 @@ module pwe_intake #(
 
   always_ff @(posedge bus_clk) begin
     disp_data <= beat_data;
-    {disp_vc, disp_header} <= beat_tag;
+    disp_vc <= beat_vc;
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(take_first && !partial) || (|(fill_select & ~pool_valid)));
-      assert (!(disp_valid && disp_beat == 2'd1) || (|(disp_engine & engine_room)));
+      assert (!(disp_valid && disp_beat == 2'd0) || (|(disp_engine & engine_room)));
     end
   end
 

@@ -107,7 +107,7 @@ package pwe_pkg;
   localparam logic [17:0] REG_COUNTERS    = 18'h00040;  // EVENTS counters, 4 bytes apart
   localparam logic [17:0] TABLE_STATIC    = 18'h10000;  // VC * 16 + word * 4
   localparam logic [17:0] TABLE_STATE     = 18'h18000;  // VC * 16 + word * 4
-  localparam logic [31:0] ID_VALUE        = 32'h5057_0103;
+  localparam logic [31:0] ID_VALUE        = 32'h5057_0101;
 
   // VC TO ENGINE
   // The engine is the VC's low field XORed with every other field of the same width, so

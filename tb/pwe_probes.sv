@@ -50,12 +50,10 @@ module pwe_engine_probe (
 endmodule
 
 module pwe_intake_probe (
-  input logic       clk,
-  input logic       rst,
-  input logic       launch,
-  input logic       send_busy,
-  input logic       disp_valid,
-  input logic [1:0] disp_beat
+  input logic clk,
+  input logic rst,
+  input logic launch,
+  input logic send_busy
 );
 
   logic launched;                       // a launch since reset
@@ -71,7 +69,6 @@ module pwe_intake_probe (
   always_ff @(posedge clk) begin
     if (!rst) begin
       send_after_launch: assert (!send_busy || launched);
-      idle_beat_zero: assert (disp_valid || disp_beat == 2'd0);
     end
   end
 

@@ -186,13 +186,11 @@ module pwe_tb;
   longint last_cell_cycle;
   longint sop_cycle;
   int     beat_count;
-  longint phase_held;                    // cycles since the phase began with a beat held by cell_ready
 
   initial begin
     cells_taken = 0;
     phase_cells = 0;
     phase_first_cycle = -1;
-    phase_held = 0;
     last_cell_cycle = 0;
     sop_cycle = 0;
     beat_count = 0;
@@ -201,7 +199,6 @@ module pwe_tb;
   function automatic void mark_phase();
     phase_cells = cells_taken;
     phase_first_cycle = -1;
-    phase_held = 0;
   endfunction
 
   // Core cycles per cell taken since the phase began, first beat to last
@@ -210,12 +207,6 @@ module pwe_tb;
       return 0.0;
     end
     return real'(last_cell_cycle - phase_first_cycle + 1) / real'(cells_taken - phase_cells);
-  endfunction
-
-  function automatic string phase_summary();
-    return $sformatf("%0d cells in %0d core cycles, %0d cycles with a beat held by cell_ready",
-                     cells_taken - phase_cells,
-                     phase_first_cycle < 0 ? 0 : last_cell_cycle - phase_first_cycle + 1, phase_held);
   endfunction
 
   always @(posedge core_clk) begin
@@ -253,10 +244,6 @@ module pwe_tb;
       end
     end
 
-    if (cell_valid === 1'b1 && cell_ready !== 1'b1) begin
-      phase_held++;
-    end
-
     if (cell_valid === 1'b1 && cell_ready === 1'b1) begin
       model.beat(cell_sop, cell_data, core_cycle);
       if (cell_sop) begin
@@ -277,31 +264,6 @@ module pwe_tb;
   end
 
   // PACKET SCOREBOARD
-  // A test can watch a PW label, and the sequence number of each of its packets is then kept
-  // as the sink took it, apart from the model.
-  typedef struct {
-    int          label;
-    logic [15:0] seq;
-  } seen_seq_t;
-
-  bit        watched[int];
-  seen_seq_t seen_seqs[$];
-
-  function automatic void watch(input logic [19:0] label);
-    watched[int'(label)] = 1;
-  endfunction
-
-  function automatic void note_seq(input byte_queue_t packet);
-    int label;
-    if (packet.size() < 12) begin
-      return;
-    end
-    label = int'({packet[4], packet[5], packet[6][7:4]});
-    if (watched.exists(label)) begin
-      seen_seqs.push_back('{label, {packet[10], packet[11]}});
-    end
-  endfunction
-
   always @(posedge core_clk) begin
     while (u_sink.done.size() > 0) begin
       string message;
@@ -309,7 +271,6 @@ module pwe_tb;
       longint cycle;
       packet = u_sink.done.pop_front();
       cycle = u_sink.done_cycle.pop_front();
-      note_seq(packet);
       message = model.check_packet(packet, cycle);
       if (message != "") begin
         fail(message);
@@ -546,7 +507,6 @@ module pwe_tb;
 
   initial begin
     int seed;
-    string next_name;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
@@ -559,12 +519,6 @@ module pwe_tb;
     core_reset(CORE_RESET_CYCLES);
     wait_init();
     u_tests.run(test_name);
-
-    // A second test can follow in the same run (+then=NAME), because the bench has at most
-    // twelve runs
-    if ($value$plusargs("then=%s", next_name)) begin
-      u_tests.run(next_name);
-    end
     finish();
   end
 
