@@ -36,27 +36,33 @@ handoff_views: $(HANDOFF_DIR)/pwe.lef $(HANDOFF_DIR)/pwe.v $(HANDOFF_DIR)/pwe.gd
 clock_report: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(REPORTS)/clock_$(mode)_$(corner).rpt))
 bank_read_slack: $(REPORTS)/bank_read_slack.rpt
 
+# SETTINGS
+# A new layout of an ECO reads settings of its own after the release's (EXTRA_SETTINGS).
+EXTRA_SETTINGS ?=
+LAYOUT_SETTINGS = flow/settings.tcl $(EXTRA_SETTINGS)
+export EXTRA_SETTINGS
+
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes: its stamp holds
 # the checksums of those inputs and is rewritten only when they differ.
-floorplan_inputs = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pins.csv
-scan_inputs = $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl
-pdn_inputs = $(LAYOUT_DIR)/2_scan.odb flow/settings.tcl flow/pdn.tcl
-global_inputs = $(LAYOUT_DIR)/3_pdn.odb flow/settings.tcl flow/global_place.tcl $(SDC_FILES)
-spares_inputs = $(LAYOUT_DIR)/4_global.odb flow/settings.tcl flow/spares.tcl
-place_inputs = $(LAYOUT_DIR)/4_spares.odb flow/settings.tcl flow/place.tcl flow/scan_rules.tcl flow/scan_stitch.tcl $(SDC_FILES)
-place_timing_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
-cts_inputs = $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/cts.tcl flow/memory_lead.tcl flow/scan_rules.tcl flow/scan_reorder.tcl \
+floorplan_inputs = $(NETLIST) $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pins.csv
+scan_inputs = $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SETTINGS) flow/scan_swap.tcl
+pdn_inputs = $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SETTINGS) flow/pdn.tcl
+global_inputs = $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SETTINGS) flow/global_place.tcl $(SDC_FILES)
+spares_inputs = $(LAYOUT_DIR)/4_global.odb $(LAYOUT_SETTINGS) flow/spares.tcl
+place_inputs = $(LAYOUT_DIR)/4_spares.odb $(LAYOUT_SETTINGS) flow/place.tcl flow/scan_rules.tcl flow/scan_stitch.tcl $(SDC_FILES)
+place_timing_inputs = $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
+cts_inputs = $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SETTINGS) flow/cts.tcl flow/memory_lead.tcl flow/scan_rules.tcl flow/scan_reorder.tcl \
   $(SDC_FILES)
-cts_timing_inputs = $(LAYOUT_DIR)/5_cts.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
-route_inputs = $(LAYOUT_DIR)/5_cts.odb flow/settings.tcl flow/route.tcl $(SDC_FILES)
-route_timing_inputs = $(LAYOUT_DIR)/6_route.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
-eco_inputs = $(LAYOUT_DIR)/6_route.odb flow/settings.tcl flow/eco.tcl $(SDC_FILES)
-final_timing_inputs = $(LAYOUT_DIR)/final.odb flow/settings.tcl flow/report_timing.tcl $(SDC_FILES)
-clock_inputs = $(LAYOUT_DIR)/final.odb flow/settings.tcl scripts/clock_report.tcl $(SDC_FILES)
-bank_inputs = $(LAYOUT_DIR)/final.odb flow/settings.tcl scripts/bank_read_slack.tcl $(SDC_FILES)
+cts_timing_inputs = $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
+route_inputs = $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SETTINGS) flow/route.tcl $(SDC_FILES)
+route_timing_inputs = $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
+eco_inputs = $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SETTINGS) flow/eco.tcl $(SDC_FILES)
+final_timing_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
+clock_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) scripts/clock_report.tcl $(SDC_FILES)
+bank_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) scripts/bank_read_slack.tcl $(SDC_FILES)
 gds_inputs = $(LAYOUT_DIR)/final.odb flow/gds.py
-handoff_inputs = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb flow/settings.tcl flow/handoff_spef.tcl flow/handoff.tcl \
+handoff_inputs = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) flow/handoff_spef.tcl flow/handoff.tcl \
   flow/handoff_sdc.tcl $(SDC_FILES)
 
 .SECONDEXPANSION:
@@ -315,7 +321,7 @@ keep_log = > $(1).new 2>&1 || (tail -20 $(1).new; exit 1); mv $(1).new $(1)
 
 .PHONY: scan_shift x_after_reset layout_cells signoff_figures signoff
 
-$(OWN_RUN)/pwe_sim.v $(OWN_RUN)/scan_chains.txt $(OWN_RUN)/scan_shift.args &: $(OWN_DEF) scripts/scan_shift_trace.tcl scripts/scan_trace.tcl flow/settings.tcl
+$(OWN_RUN)/pwe_sim.v $(OWN_RUN)/scan_chains.txt $(OWN_RUN)/scan_shift.args &: $(OWN_DEF) scripts/scan_shift_trace.tcl scripts/scan_trace.tcl $(LAYOUT_SETTINGS)
 	mkdir -p $(OWN_RUN)
 	LAYOUT_DIR=$(OWN_RUN) OWN_DIR=$(OWN_RUN) SCAN_DEF=$(OWN_DEF) \
 	  $(OPENROAD) -no_splash -exit -threads $(THREADS) scripts/scan_shift_trace.tcl $(call keep_log,$(OWN_RUN)/trace.log)
@@ -396,16 +402,18 @@ memory_toggles: memory_access
 
 # The cells that the layout adds to the synthesized netlist, by cause and stage, with their
 # power from the last sign-off run. Hold buffers and the buffers and inverters added are
-# held to the plan's bars (section "Area and power").
+# held to the plan's bars (section "Area and power"), and a missed bar's pending row is
+# LAYOUT_CELLS_KEY.BAR.
 HOLD_BUFFER_BAR = 4000
 ADDED_BUFFER_BAR = 25000
 LAYOUT_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
+LAYOUT_CELLS_KEY ?= layout_cells
 
 layout_cells: $(OWN_DEF) $(SYNTH_NETLIST)
 	mkdir -p $(OWN_RUN)
 	$(PYTHON) scripts/layout_cells.py $(OWN_DEF) $(SYNTH_NETLIST) --power $(LAYOUT_POWER) --report $(SIGNOFF_DIR)/report.json \
 	  --stages $(foreach stage,4_place 5_cts 6_route,$(LAYOUT_DIR)/$(stage).def) \
-	  --max-hold-buffers $(HOLD_BUFFER_BAR) --max-added-buffers $(ADDED_BUFFER_BAR) --pending $(OWN_PENDING) | tee $(OWN_RUN)/layout_cells.log
+	  --max-hold-buffers $(HOLD_BUFFER_BAR) --max-added-buffers $(ADDED_BUFFER_BAR) --pending $(OWN_PENDING) --key $(LAYOUT_CELLS_KEY) | tee $(OWN_RUN)/layout_cells.log
 
 # Reads the last whole sign-off run and the logs of the scripts above; a missing one fails.
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
@@ -448,13 +456,14 @@ signoff:
 	exit $$status
 
 # ECO
-# A change to a frozen release runs on its routed database, by one of two methods. A change
-# in the metal layers alone (ECO_METHOD = metal) connects spare cells and revision ties
-# that the release placed; a functional ECO (functional) copies new cones in as new cells.
-# Patches in eco/ apply to a copy of the RTL, model and testbench, whose synthesis is the
-# reference netlist. A copied file keeps its date while its content is unchanged. With no
-# patch in eco/ these rules are not used.
-ECO_METHOD = metal
+# A change to a frozen release, by one of three methods. A change in the metal layers alone
+# (ECO_METHOD = metal) connects spare cells and revision ties that the release placed, and a
+# functional ECO (functional) copies new cones in as new cells, both on the release's routed
+# database. A new layout (layout) runs every stage again on the patched copy, inside the
+# release's outline and pins. Patches in eco/ apply to a copy of the RTL, model and
+# testbench, whose synthesis is the reference netlist. A copied file keeps its date while
+# its content is unchanged. With no patch in eco/ these rules are not used.
+ECO_METHOD = layout
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -466,7 +475,11 @@ ECO_OWN_DIR = build/$(DESIGN)/eco_own
 ECO_SIGNOFF_DIR = build/signoff/$(DESIGN)_eco
 ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
 ECO_TIES = $(ECO_DIR)/ties.txt
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.def
+ECO_SETTINGS = $(if $(filter layout,$(ECO_METHOD)),flow/eco_layout_settings.tcl)
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) EXTRA_SETTINGS=$(ECO_SETTINGS) -o $(ECO_LAYOUT)/final.odb \
+  -o $(ECO_LAYOUT)/final.def
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN) SYNTH_RTL="$(ECO_RTL)" \
+  NETLIST=$(ECO_REFERENCE) LAYOUT_DIR=$(ECO_LAYOUT) EXTRA_SETTINGS=$(ECO_SETTINGS)
 
 .PHONY: eco_source eco_synth eco_change eco_final eco_bench eco_equiv eco_own
 
@@ -542,6 +555,13 @@ $(ECO_LAYOUT)/eco_routed.odb: $(ECO_STAMPS)/eco_route.md5
 $(ECO_LAYOUT)/final.odb: $(ECO_STAMPS)/eco_finish.md5
 	$(call eco_run,eco_finish)
 	@cat $(ECO_LAYOUT)/reports/eco_finish.rpt
+else ifeq ($(ECO_METHOD),layout)
+# NEW LAYOUT
+# The release's own stages, in an inner make on the ECO's folders, from the reference
+# netlist to the ECO stage with its timing, clock and bank read reports. Each stage is
+# stamped by content as in the release, so an unchanged stage is not run again.
+$(ECO_LAYOUT)/final.odb: $(ECO_REFERENCE) FORCE
+	$(ECO_LAYOUT_MAKE) eco
 else
 # FUNCTIONAL ECO
 # The target netlist is the release's routed netlist with the changed registers' new cones
@@ -569,6 +589,16 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb
 endif
 
 # SIGN-OFF SCRIPTS AND HAND-OFF OF THE ECO LAYOUT
+ifeq ($(ECO_METHOD),layout)
+# A new layout gets every own script of the release, on its own layout, patched bench and
+# sign-off run. Its floorplan and layout cell bars have rows of their own in the pending
+# list. Every part runs even when one fails.
+eco_own:
+	$(ECO_LAYOUT_MAKE) -k OWN_DIR=$(ECO_OWN_DIR) OWN_DEF=$(ECO_LAYOUT)/final.def SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	  BENCH_ROOT=$(ECO_SOURCE) BENCH_DIR=$(ECO_DIR)/bench FLOORPLAN_KEY=eco_floorplan LAYOUT_CELLS_KEY=eco_layout_cells \
+	  check_floorplan clock_report bank_read_slack scan_shift x_after_reset memory_access memory_toggles layout_cells \
+	  signoff_figures
+else
 # The release's own rules run in an inner make on the ECO layout: the floorplan check on the
 # ECO's final DEF with the spares that the ECO used, the clock-path slew, the bank read
 # slack, the scan shift and reset benches, and the drop with the ECO run's power. The
@@ -586,6 +616,7 @@ eco_own:
 	  SPARES_DEF=$(LAYOUT_DIR)/4_spares.def SPARES_USED=$(ECO_LAYOUT)/reports/eco_spares.rpt FLOORPLAN_KEY=eco_floorplan \
 	  IR_POWER=$(ECO_SIGNOFF_DIR)/power/instances.tsv OWN_FIGURES="$(ECO_OWN_FIGURES)" \
 	  check_floorplan clock_report bank_read_slack scan_shift x_after_reset ir_estimate signoff_figures
+endif
 
 # What the ECO changed against the release: the GDS by layer and via, for the masks made
 # anew, and the netlist's connections.
@@ -644,7 +675,13 @@ prove:
 # make check is the test command. Each step runs in its own make, so that one failure
 # does not hide the others, and the last line counts the steps that passed and failed.
 CI_DIR = build/$(DESIGN)/ci
-CI_STEPS = function synthesis layout flow floorplan early equivalence $(if $(ECO_PATCHES),eco_function eco_layout eco_equivalence)
+ECO_CI_STEPS = eco_function eco_layout eco_equivalence
+ECO_FUNCTION_CHECKS = lock,design,bench
+ifeq ($(ECO_METHOD),layout)
+ECO_CI_STEPS = eco_function eco_layout eco_flow eco_floorplan eco_equivalence
+ECO_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+endif
+CI_STEPS = function synthesis layout flow floorplan early equivalence $(if $(ECO_PATCHES),$(ECO_CI_STEPS))
 
 .PHONY: check $(addprefix ci_,$(CI_STEPS))
 
@@ -685,13 +722,19 @@ ci_early: early
 # The last netlist of the flow against the RTL
 ci_equivalence: equiv-layout
 
-# The ECO in eco/: the testbench on the patched copy, the ECO stages through detailed
-# routing on the release's routed database with the timing and router checks of the last
-# stage, and its netlist proved equal to the reference netlist, which is proved equal to
-# the patched RTL
+# The ECO in eco/: the testbench on the patched copy, with coverage and mutants when the
+# ECO is a new layout, the ECO's stages through detailed routing with the timing and router
+# checks of its last stage, a new layout's flow and floorplan checks, and the ECO's netlist
+# proved equal to the reference netlist, which is proved equal to the patched RTL
 ci_eco_function: eco_source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco.function
+	signoff run signoff/$(DESIGN)_eco.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff/$(DESIGN)_eco.function
 
 ci_eco_layout: eco_change
+
+ci_eco_flow: eco_change
+	$(ECO_LAYOUT_MAKE) check_flow
+
+ci_eco_floorplan: eco_change
+	$(ECO_LAYOUT_MAKE) FLOORPLAN_KEY=eco_floorplan check_floorplan
 
 ci_eco_equivalence: eco_equiv

@@ -208,7 +208,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 25               ;# ps, under the 30 ps that port registers may stray from the mean
-set spare_clock_slew 50             ;# ps on placement estimates, at a spare flop's clock net
+set spare_clock_slew inf            ;# ps on placement estimates at a spare flop's clock net, over which it looks further
 set spare_clock_candidates 8        ;# nearest register nets tried for a spare flop's clock
 set memory_clock_levels {fakeram_256x128 2 fakeram7_256x256 0 fakeram7_2048x39 0 fakeram_256x64 0}  ;# tree levels that a memory's clock gate is moved up
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL  ;# shared by the moved gates of one engine
@@ -235,3 +235,8 @@ set hold_margin 5                   ;# ps, flat timing at the top reads hold a f
 set eco_setup_margin 12             ;# ps
 set eco_hold_margin 5               ;# ps
 set eco_clock_slew 57               ;# ps at SS, clock pins, against the SDC's 60
+
+# SETTINGS OF AN ECO LAYOUT
+if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
+  source $::env(EXTRA_SETTINGS)
+}

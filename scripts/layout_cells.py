@@ -373,7 +373,8 @@ def main():
     parser.add_argument("--report", help="sign-off's report.json of the same layout")
     parser.add_argument("--max-hold-buffers", type=int)
     parser.add_argument("--max-added-buffers", type=int)
-    parser.add_argument("--pending", help="pending list, whose rows layout_cells.BAR keep a listed bar open")
+    parser.add_argument("--pending", help="pending list, whose rows KEY.BAR keep a listed bar open")
+    parser.add_argument("--key", default="layout_cells", help="the pending rows' key (default layout_cells)")
     parser.add_argument("--top", type=int, default=20)
     args = parser.parse_args()
 
@@ -905,12 +906,12 @@ def main():
     netlist_buffers = sum(1 for master in synthesized.values() if is_buffer(master) or is_inverter(master))
     bars = [("hold_buffers", len(holds), args.max_hold_buffers),
             ("added_buffers_inverters", layout_buffers - netlist_buffers, args.max_added_buffers)]
-    # A bar missed may have a row of its own in the pending list, as layout_cells.BAR. Every
-    # missed bar needs its row, and a row whose bar is met must go.
+    # A bar missed may have a row of its own in the pending list, as KEY.BAR. Every missed
+    # bar needs its row, and a row whose bar is met must go.
     rows = set()
     if args.pending:
         for line in open_text(args.pending).read().splitlines():
-            match = re.match(r"^layout_cells\.(\S+)\s", line)
+            match = re.match(rf"^{re.escape(args.key)}\.(\S+)\s", line)
             if match:
                 rows.add(match.group(1))
     missed = []
