@@ -714,7 +714,8 @@ Release 1.6: refusal close, dispatch headroom and the read check
 
 These faults were found in release 1.5 by cases driven at the ports and by reading the own
 checks against the requirements. Release 1.6 is a new layout of the mended RTL, which carries
-ECO 2's change too.
+ECO 2's change too. The mends are ECO 3's patches on release 1.4's RTL (``doc/eco.rst``,
+"ECO 3").
 
 .. list-table::
    :header-rows: 1

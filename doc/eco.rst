@@ -1,9 +1,10 @@
 lleida-pwe ECOs
 ===============
 
-A change to a frozen release is made on its routed database, so that make still rebuilds
-the release from its own committed files and the change is a scripted stage on top. The
-RTL, model and testbench changes are patches in ``eco/``, which the Makefile's section
+A change to a frozen release leaves the release's RTL, model, testbench and scripts as they
+are, so that make still rebuilds the release from its own committed files and the change
+is a scripted stage on top. The RTL, model and testbench changes are patches in ``eco/``,
+which the Makefile's section
 "ECO" applies to a copy of ``design.json``, ``rtl/``, ``model/`` and ``tb/``. Synthesis of
 that copy, with the release's synthesis script and constraints, is the reference netlist,
 and the equivalence checker lists the register inputs whose logic differs from the
@@ -11,7 +12,7 @@ release's synthesized netlist. The change has a sign-off configuration of its ow
 ``signoff/pwe_eco.toml``, with the release's limits, a ``[frozen]`` table whose start is the
 release's final DEF, and the change's own goals.
 
-We have two methods, chosen by ``ECO_METHOD`` in the Makefile:
+We have three methods, chosen by ``ECO_METHOD`` in the Makefile:
 
 - A change in the metal layers alone (``metal``) uses only cells that the release placed:
   the spare cell clusters and the revision ties with their spare ties. No cell is added,
@@ -20,9 +21,15 @@ We have two methods, chosen by ``ECO_METHOD`` in the Makefile:
 - A functional ECO (``functional``) copies the new cones into the database as new cells,
   places them beside the old ones and routes their nets. It changes the base layers. ECO 1
   was made this way.
+- A new layout (``layout``) runs every stage of the release's flow again on the reference
+  netlist, in ``build/pwe/eco``, inside the release's outline and with its ports, pin
+  shapes and pin order, which the frozen check holds. Every mask is new. It serves a change
+  that reaches too many cells for spares or copied cones. ECO 3 is made this way.
 
 Releases 1.0 to 1.4 are rebuilt by ``make signoff`` in a checkout of their release
 commits: 0cf7abf (1.0), dd3d326 (1.1), a8b8a72 (1.2), 9bb2390 (1.3) and f02eae6 (1.4).
+Release 1.4's RTL stays in ``rtl/``, with the testbench, model and design file that sign-off
+holds locked, and ``make signoff`` still rebuilds its layout byte for byte.
 
 Change in the metal layers alone
 --------------------------------
@@ -168,9 +175,9 @@ ECO 2
 
 ECO 2 takes release 1.4 to revision 0x50570102 (``doc/interface.rst``, "Revisions") as a
 change in the metal layers alone, and its layout is release 1.5. From release 1.6 on, the
-change is part of the RTL. Its patches stay in ``eco/release-1.5``, where the ECO rules do not
-read them: they run, with the stages below, in a checkout of release 1.5's last commit
-4db9838 (run release-1.5-check). A write of state word 3
+change is part of ECO 3's patches. ECO 2's patches stay in ``eco/release-1.5``, where the ECO
+rules do not read them: they run, with the stages below, in a checkout of release 1.5's
+last commit 4db9838 (run release-1.5-check). A write of state word 3
 whose ``ahb_hwdata[31:16]`` is 0 stores ``seq`` = 1 and is answered OKAY, and ``ID`` reads
 0x50570102. Before the change such a write stored 0, and the VC's next packet went out with
 sequence number 0, which the far end reads as a packet without sequencing.
@@ -266,3 +273,50 @@ Checks
   clock-path slew, the bank read slack, the drop, the scan shift bench and the reset
   benches, and the hand-off views' port budgets.
 - ``scripts/gds_layers.py`` compares the two GDS by layer, for the masks that change.
+
+ECO 3
+-----
+
+ECO 3 takes release 1.4 to revision 0x50570103 (``doc/interface.rst``, "Revisions") as a new
+layout, and its layout is release 1.6. Its patches are ``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch``. They hold ECO 2's change and two more:
+
+- In modes 1 and 2 a cell refused for lack of a slot, or by the CLP1 threshold, closes its
+  VC's open packet (``pwe_engine``), so that packets with ``timer`` 0 cannot hold the
+  buffer for good.
+- The dispatch moves a cell to its engine in three bus cycles, with the VC and the cell
+  header beside the payload beats (``pwe_intake``, ``pwe_engine_rx``, ``pwe``), so that it
+  has a third of headroom above the input's peak.
+
+The model patch closes the open packet at a refused cell and stores ``seq`` 1 for 0. The
+testbench patch runs ``no_timer_fill`` after ``thresholds_timers`` and ``seq_zero`` after
+``commit_ranges``, draws each cell's VC at random in ``workload`` with a second phase on
+four engines, holds ``random_order`` to 4.0 cycles a cell, and reads ``ID`` as 0x50570103.
+Each new check fails on the RTL without its change (runs dispatch-1 and release-1.6, and
+ECO 2's checks below).
+
+The dispatch change reaches the intake, the bus and all eight engines' receive stages, far
+more logic than the 48 spare clusters hold, and a functional ECO would copy in the cones of
+every dispatch register across the block. So the patched copy is laid out again.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco_change`` synthesizes the patched copy with the release's script and
+constraints, and an inner make runs the release's stages on it, from the floorplan to the
+ECO stage, with ``build/pwe/eco/layout`` as the layout folder. The flow scripts and
+constraints are the release's. The new layout reads ``flow/eco_layout_settings.tcl`` after
+the release's settings, for one change that its netlist needed: a spare flop whose nearest
+register's clock net reads over 50 ps on placement estimates takes the next nearest net
+that stays under it (run layout-3). The release keeps the nearest register's net, and its
+layout is rebuilt unchanged.
+
+Checks
+~~~~~~
+
+- The testbench on the patched copy, with coverage and mutants, in CI and in sign-off.
+- Sign-off on ``signoff/pwe_eco.toml``: every check of the release, on the new layout, with
+  the frozen check holding release 1.4's ports, pin shapes, pin order and outline.
+- Every own check of the release on the new layout, with pending rows of its own
+  (``eco_floorplan``, ``eco_layout_cells``).
+- The hand-off views are built from the new layout (``make handoff``).

@@ -118,7 +118,9 @@ are 0.768 um apart and alternate between M5 and M7.
 The west edge carries the other 140 signal pins on M4 and M6. The scan ports of core chain
 ``i`` stand at the height of band ``i`` of 16, counted from the south. The chains are ordered
 along the clock tree once it is built, and each goes to the ports nearest the height of its
-ends, so a chain's first and last flops can lie a few hundred um from its ports. The pin placer sets the rest. The north and east edges have no pins.
+ends, so a chain's first and last flops can lie a few hundred um from its ports. The pin
+placer sets the rest next to the logic that they meet, so they follow the netlist. The north
+and east edges have no pins.
 
 Spare cells
 -----------

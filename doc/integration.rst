@@ -7,9 +7,10 @@ outline was fixed at RTL freeze and has not changed since. The cell bus and pack
 are on the south edge, and the AHB-Lite port, the clocks, the resets and the scan ports on
 the west edge. The north and east edges have no pins.
 
-These notes are for release 1.6 of revision 0x50570103, a new layout of the RTL. Its
-figures come from run release-1.6 (commit 6322898), whose layout run release-1.6-2 on the
-release commit rebuilt byte for byte. The hand-off views hold that layout.
+These notes are for release 1.6 of revision 0x50570103, a new layout of release 1.4's RTL
+with ECO 3's patches (``doc/eco.rst``, "ECO 3"). Its figures come from run release-1.6
+(commit 6322898), whose layout runs release-1.6-2 and release-1.6-3 rebuilt byte for byte.
+The hand-off views hold that layout.
 
 Clocks
 ------
@@ -85,7 +86,10 @@ cell bus (131 pins) west of centre and the packet bus (265 pins) east of it. The
 holds that order, and the layout flow checks the placed order against the pin list. The west
 edge carries the AHB-Lite port, ``core_clk``, ``hclk``, ``core_rst_n``, ``hresetn``,
 ``scan_en``, ``scan_in[17:0]`` and ``scan_out[17:0]`` on M4 and M6, 140 pins in all. The
-floorplan note gives the pin pitch and the place of each scan port.
+floorplan note gives the pin pitch and the place of each scan port. The floorplan stage
+places the west edge's pins next to the logic that they meet, so they follow the netlist:
+98 of them lie elsewhere in release 1.6 than in releases 1.4 and 1.5, and a chip routed to
+the older abstract must route them again. The south edge is unchanged.
 
 Port budgets against the mean clock arrival:
 
@@ -141,8 +145,8 @@ The block carries 48 clusters of spare cells, one within 50 um of every cell (fl
 note, section "Spare cells", and the specification, section "Spare cells"). A cluster holds
 two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1, an SDFHx1
 scan flop and a tie cell of each value, all RVT. The inputs are on the cluster's tie-low
-cell and the outputs are open. The spare flop's clock pin is on the clock net of its
-nearest register, and the flop is in no scan chain. Every spare's name starts with
+cell and the outputs are open. The spare flop's clock pin is on the clock net of a nearby
+register, and the flop is in no scan chain. Every spare's name starts with
 ``spare_``. ``ID`` (address 0x00000) reads the revision from 32 tie cells, one a bit
 (``u_csr.g_revision[b].u_revision_tie``), each with a spare tie of the other value
 (``spare_revision_b``, two digits) abutting it. A change sets bit ``b`` by moving the bit's

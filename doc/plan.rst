@@ -923,7 +923,9 @@ Connections
   tree as sinks before it was built, the 48 flops in sink-free places changed the tree and
   the layouts needed 4,300 to 5,000 hold buffers, and hung on the nearest leaf of the
   ungated tree they took wires of up to 120 um and 92 ps of slew (runs spares-2 to
-  spares-4).
+  spares-4). ECO 3's layout moves a flop whose nearest register's net reads over 50 ps on
+  placement estimates to the next nearest net that stays under it, since one flop 79 um
+  from every register took a gated net to 65.3 ps at SS (run layout-3).
 - Scan: the spare flops are not in the chains. ``SE`` and ``SI`` are tied low, so the
   chains and their lengths are as without them. A flop that a patch puts to use is not
   scanned unless the patch also threads it into a chain (``SI`` from a neighbour's ``QN``,
