@@ -138,3 +138,5 @@ ci-22,b9feee4,CI,,,,,,,,"bash .ci/run from a clean clone with an empty home fold
 release-1.6,6322898,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6 from a clean clone: make signoff SIGNOFF_FLAGS=--record ended in SIGNOFF FAIL on the power goal (137.9 mW against 137.2, on the heavier random-order workload run), with the area goal open as listed; own checks pass but the layout cell count (4,037 hold buffers against 4,000); make handoff check_handoff passes, least 3.3 ps (pkt_ready input hold at FF); runs/release-1.6.rst."
 release-1.6-2,c960848,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6's release commit with both misses listed: make signoff from a clean clone rebuilt run release-1.6's layout byte for byte, record 17 of 17, SIGNOFF OPEN on the power and area goals; own checks OPEN on the listed hold buffer bar; runs/release-1.6.rst."
 ci-23,887bda8,CI,,,,,,,,"bash .ci/run from a clean clone with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE) after the bank read check's command registers went into one procedure and the tree stage's comment and log line changed: 7 of 7 steps in 16 minutes; final DEF identical to release 1.6's (md5 6974aafa...) and the bank read check passing."
+ci-24,e03fa8c,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE), after release 1.6 became ECO 3: 12 of 12 steps in 26 minutes (function 171 s with lock 3 of 3, layout 358 s, early 220 s, eco_function 279 s with lock 2 of 2, eco_layout 373 s); main final DEF 522b94fd... (release 1.4's), ECO final DEF 6974aafa... (release 1.6's)."
+power-split-1,e03fa8c,sign-off,,,,,,,,signoff run --only power on release 1.6's layout with a probe design file whose workload run is the locked testbench's (release 1.4's): 132.46 mW against release 1.4's layout's 132.61 mW on the same run and release 1.6's 137.90 mW on its own workload run; the rise is the new workload's.
