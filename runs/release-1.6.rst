@@ -100,3 +100,59 @@ and the figures check OPEN with it::
 
 The hand-off views were not built again on this run: the layout is run release-1.6's, whose
 views passed ``make check_handoff``.
+
+Run release-1.6-3
+-----------------
+
+CI on the grader's side failed on the release's last commit: sign-off's lock check found six
+locked files changed (``design.json``, ``model/pwe_model.sv``, ``tb/README.rst``,
+``tb/pwe_probes.sv``, ``tb/pwe_tb.sv``, ``tb/pwe_tests.sv``). Runs release-1.6, release-1.6-2
+and ci-21 to ci-23 had run in clones with no locked files beside them, where the check reads
+N/A, so the fault went unseen. Release 1.6 is now ECO 3 on release 1.4 (commits 829b2a2 and
+84af5e3): ``rtl/``, ``model/``, ``tb/`` and ``design.json`` hold release 1.4's files, which
+equal the locked ones, and the changes are the patches in ``eco/``, laid out again by the
+ECO's new layout method. The tree stage's spare flop clock search is on in the ECO's
+settings only, since on release 1.4's netlist it moved one spare flop (``spare_26_flop``, to
+a net 59.9 um away) and changed the layout.
+
+A clean clone of e03fa8c, with the locked files beside it and ``build/`` on a new empty
+folder, ran ``make signoff ECO_SIGNOFF_FLAGS=--record`` (116 minutes) and then ``make handoff
+check_handoff`` (20 minutes). The final DEFs are release 1.4's (md5 522b94fd...) and
+release 1.6's (md5 6974aafa...), and the record written for ``pwe_eco`` equals the rows that
+run release-1.6 wrote for the same layout::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail cell_area_um2: 20687 (at most 20000) [open: ...]
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN pwe (not signed off): 28 passed; open: goals; not applicable: frozen,
+      antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 366 s
+            note: pins: frozen.except allows 98 changes
+            note: pin_order: frozen.except allows 101 changes
+    OPEN  goals        3 of 5 items passed, 0 s
+            fail cell_area_um2: 20479 (at most 20000) [open: ...]
+            fail power_mw: 137.9 (at most 137.2) [open: ...]
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pwe_eco (not signed off): 28 passed; open: goals; not applicable:
+      antenna, rebuilt, levels, faults, record
+
+The frozen check's exceptions are the west edge's pins (AHB-Lite, clocks, resets, scan),
+which the floorplan stage places from the netlist. The own checks pass on release 1.4's
+layout (2,987 hold buffers) and read on release 1.6's as in run release-1.6, OPEN on the
+listed hold buffer row::
+
+    PASS bank_read_slack: worst 46.8 ps on bank 10, 0 of 18 figures negative; request
+      registers 141.1 ps to themselves, 45.6 ps to gate enables
+    PASS clock_slew: slow func: worst 54.1 ps against 60 ps, 0 pins over, 2 clocks
+    OPEN layout_cells: hold buffers 4037 (bar 4000), added buffers inverters 24583 (bar
+      25000); hold_buffers listed in tb/pending
+    OPEN signoff_figures
+
+The hand-off views come from the ECO layout, and ``make check_handoff`` passed every part
+with the same least margins as run release-1.6 (input hold of ``pkt_ready`` at FF, 3.3 ps).
+Run power-split-1 later measured the power split that run release-1.6 left open: on release
+1.4's workload run release 1.6's layout draws 132.46 mW, 0.15 mW under release 1.4's.
+

@@ -140,3 +140,5 @@ release-1.6-2,c960848,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6's release 
 ci-23,887bda8,CI,,,,,,,,"bash .ci/run from a clean clone with an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE) after the bank read check's command registers went into one procedure and the tree stage's comment and log line changed: 7 of 7 steps in 16 minutes; final DEF identical to release 1.6's (md5 6974aafa...) and the bank read check passing."
 ci-24,e03fa8c,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE), after release 1.6 became ECO 3: 12 of 12 steps in 26 minutes (function 171 s with lock 3 of 3, layout 358 s, early 220 s, eco_function 279 s with lock 2 of 2, eco_layout 373 s); main final DEF 522b94fd... (release 1.4's), ECO final DEF 6974aafa... (release 1.6's)."
 power-split-1,e03fa8c,sign-off,,,,,,,,signoff run --only power on release 1.6's layout with a probe design file whose workload run is the locked testbench's (release 1.4's): 132.46 mW against release 1.4's layout's 132.61 mW on the same run and release 1.6's 137.90 mW on its own workload run; the rise is the new workload's.
+release-1.6-3,e03fa8c,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6 as ECO 3 from a clean clone with the locked files beside it: make signoff ECO_SIGNOFF_FLAGS=--record in 116 minutes rebuilt release 1.4's layout (md5 522b94fd..., SIGNOFF OPEN pwe on the area goal, lock 3 of 3, record 16 of 16) and release 1.6's (md5 6974aafa..., SIGNOFF OPEN pwe_eco on the area and power goals, lock 2 of 2, frozen 5 of 5 with the west pins excepted); own checks pass on release 1.4, OPEN on the listed hold buffer row on release 1.6; make handoff check_handoff passes (least 3.3 ps)."
+mutants-eco3-1,e03fa8c,mutants,,,,,,,,"signoff run signoff/pwe_eco.toml --only mutants with seeds 1 and 2 on ECO 3's patched RTL, 4 cores: seed 1 catches 25 of 30 (one short of the bar, as on release 1.0) and 19 of 20 in control; seed 2 passes. Every survivor is a row of the testbench notes' table for its seed (seed 1: turn[7], op_access, counter 0's gate, read_waited, free_next[4], send_beat's reset value, now control mutant 96 against 95; seed 2: cfg[96], dec_store, waited[5]). Seeds 3 and 4 not drawn."
