@@ -11,9 +11,9 @@ to the traffic manager on a 256-bit bus. The block is `pwe`, one flat ASAP7 part
 
 The picture is release 1.6's placement (run release-1.6).
 
-This is release 1.6, revision 0x50570103 of the block, a new layout from the RTL. It mends
-two faults of release 1.5 and takes in ECO 2's change (`doc/interface.rst`, "Revisions";
-`doc/design_review.rst`, "Release 1.6"):
+This is release 1.6, revision 0x50570103 of the block. It mends two faults of release 1.5
+and takes in ECO 2's change (`doc/interface.rst`, "Revisions"; `doc/design_review.rst`,
+"Release 1.6"):
 
 - In modes 1 and 2 a cell refused for lack of a slot, or by the CLP1 threshold, closes its
   VC's open packet, which leaves short. Release 1.5 kept such a packet's slots, so that with
@@ -24,31 +24,38 @@ two faults of release 1.5 and takes in ECO 2's change (`doc/interface.rst`, "Rev
   room (4.001 cycles a cell over eight engines in random order, 4.05 over four).
 - A write of state word 3 with `seq` 0 stores 1, as in release 1.5.
 
+Release 1.6 is ECO 3 on release 1.4, made as a new layout (`doc/eco.rst`, "ECO 3"). `rtl/`,
+`model/`, `tb/` and `design.json` hold release 1.4's revision 0x50570101, and sign-off's lock
+check holds the testbench, model and design file at their locked content. The patches in
+`eco/` take a copy of them to revision 0x50570103, and the copy is synthesized and laid out
+again inside release 1.4's outline, with its ports and south edge pins. Release 1.6's first
+commits 6322898 and c960848 had changed the locked files in place and fail the lock check;
+their layout is the one built here, byte for byte.
+
 The bank read check now times every stage and clock-gate enable from the builder's request to
 its data register, and asks the timer for any exception on them. Figures that rest on the
 kit's typical-only memory views are marked as estimates (specification, section "Memory
 views").
 
-One `make signoff` from an empty build folder synthesizes `rtl/`, lays the block out, signs
-it off on `signoff/pwe.toml` and runs the project's own checks. Run release-1.6 ended in
-**SIGNOFF FAIL** on its power goal (137.9 mW against 137.2, on a workload run whose traffic
-release 1.6 changed) beside the carried area goal, and its own checks on 4,037 hold
-buffers against the plan's 4,000. Both misses are now listed in `tb/pending` with their
-causes, and run release-1.6-2 on the release commit c960848 reads **SIGNOFF OPEN** on the
-power and area goals alone, with every own check passing but the listed hold buffer bar.
-Release 1.6 is **not signed off**. `make handoff` builds the hand-off views, and `make
-check_handoff` passes on them (least margin 3.3 ps, input hold of `pkt_ready` at FF;
-`runs/release-1.6.rst`).
+One `make signoff` from an empty build folder synthesizes `rtl/`, lays out release 1.4 and
+signs it off on `signoff/pwe.toml`, then lays out the patched copy and signs it off on
+`signoff/pwe_eco.toml`, with the project's own checks on each layout. Run release-1.6-3 on
+the release commit e03fa8c rebuilt both layouts byte for byte and ended in **SIGNOFF OPEN**
+on each: release 1.4 on its listed area goal, and release 1.6 on its listed power goal
+(137.9 mW against 137.2, on a workload run whose traffic release 1.6 changed) and area goal.
+The own checks pass on release 1.4's layout, and on release 1.6's all but the listed bar of
+4,000 hold buffers (4,037). Release 1.6 is **not signed off**. `make handoff` builds the
+hand-off views from release 1.6's layout, and `make check_handoff` passes on them (least
+margin 3.3 ps, input hold of `pkt_ready` at FF; `runs/release-1.6.rst`).
 
 ## Targets and results
 
-Every figure is that of run `release-1.6` (`runs/release-1.6.rst`), which ran `make signoff
-SIGNOFF_FLAGS=--record` and then `make handoff check_handoff` from a clean clone of 6322898
-with `build/` on a new empty folder. The release commit c960848 adds the pending rows and
-the layout cell check's reading of them, and run release-1.6-2 on it rebuilt the same
-layout. Later commits change documents and records, a comment and a log line of the
-tree stage and the bank read check's list of command registers, whose report on release
-1.6's layout is unchanged; run ci-23 on 887bda8 rebuilt the same layout. A figure marked
+Every figure is that of release 1.6's layout in run `release-1.6-3` (`runs/release-1.6.rst`),
+which ran `make signoff ECO_SIGNOFF_FLAGS=--record` and then `make handoff check_handoff`
+from a clean clone of the release commit e03fa8c, with `build/` on a new empty folder. Its
+layout is byte for byte that of runs release-1.6 (6322898) and release-1.6-2 (c960848), and
+each figure equals theirs. Later commits change documents, records and the reason text of
+one pending row. A figure marked
 estimate rests on the kit's typical-only memory views or their power (specification, section
 "Memory views").
 
@@ -62,6 +69,7 @@ estimate rests on the kit's typical-only memory views or their power (specificat
 | throughput, VCs drawn at random (`workload`) | at most 4.0 core cycles a cell | 4.000 over eight engines, 4.000 over four |
 | static IR drop from the bumps | 3% a rail | VDD 1.44%, VSS 1.16%, estimate |
 | outline | fixed at RTL freeze | 529.362 x 313.470 um |
+| against release 1.4 (sign-off, frozen) | ports, outline, south pins and order | held; 98 of 140 west pins moved, as listed in the ECO's configuration |
 | cells | about 85,000 | 93,084 synthesized, 119,906 routed |
 | cell area (sign-off goal) | at most 20,000 um2 | **20,479 um2, open** |
 | power at TT, workload (sign-off goal) | at most 137.2 mW | **137.9 mW, estimate, open** |
@@ -79,15 +87,16 @@ Closed:
 
 - Specification (`doc/plan.rst`), interface description (`doc/interface.rst`, revision
   0x50570103), review table (`doc/design_review.rst`, with the sections of ECO 1, releases
-  1.2 to 1.4, ECO 2 and release 1.6), both ECO methods (`doc/eco.rst`), a one-page floorplan
+  1.2 to 1.4, ECO 2 and release 1.6), the three ECO methods and ECOs 1 to 3 (`doc/eco.rst`), a one-page floorplan
   note with each bank's placement and read slack (`doc/floorplan.rst`), and integration
   notes (`doc/integration.rst`).
 - RTL of every unit at full size, eight engines, a clock gate for each memory, 48 spare cell
   clusters and 32 revision tie cells.
-- Reference model and self-checking testbench (`tb/README.rst`): the twelve runs pass. The
-  refusal close's test (`no_timer_fill`, after `thresholds_timers`) and the random-order
-  rate checks of `workload` and `random_order` fail on release 1.5's RTL (run dispatch-1
-  and commit 1c58efa). Coverage is 99.5% of lines and 99.3% of
+- Reference model and self-checking testbench (`tb/README.rst`, which ECO 3's testbench
+  patch brings to release 1.6): the twelve runs pass on `rtl/` with the locked testbench and
+  on the patched copy with the patched one. The refusal close's test (`no_timer_fill`, after
+  `thresholds_timers`) and the random-order rate checks of `workload` and `random_order`
+  fail on release 1.5's RTL (run dispatch-1 and commit 1c58efa). Coverage is 99.5% of lines and 99.3% of
   branches, and the mutant draw catches 29 of 30 and 19 of 20 in control logic.
 - The write crossbar's grant bound, proved by induction at two, four and eight engines
   (`make prove`, `tb/formal/README.rst`).
@@ -97,17 +106,17 @@ Closed:
 - ECO 2 (release 1.5) signed off OPEN on its listed rows on its last commit 4db9838 (run
   release-1.5-check). Its patches and stages stay in `eco/release-1.5` and `flow/`, outside
   the build and CI (`doc/eco.rst`).
-- CI: `make check` passes from a clean clone with an empty home folder, 7 of 7 steps, in 16
-  to 17 minutes (runs ci-21 on 6322898 and ci-22 on b9feee4, beside the release runs, and
-  ci-23 on 887bda8, which rebuilt release 1.6's layout byte for byte).
+- CI: `make check` passes from a clean clone with an empty home folder, 12 of 12 steps
+  (release 1.4's and ECO 3's), in 26 minutes (run ci-24 on e03fa8c), with sign-off's lock
+  check passing on both configurations.
 
 Open:
 
 - Power at TT on the workload run: 137.9 mW, an estimate, against the goal of 137.2 mW
   (`tb/pending`). The workload run now draws each cell's VC at random and loads four engines
-  alone in a second phase, which clocks the memories in 7.65% of the cycles against 6.6%; the
-  new RTL was not run on the old workload, so the split between traffic and design is not
-  measured.
+  alone in a second phase, which clocks the memories in 7.65% of the cycles against 6.6%. On
+  release 1.4's workload run release 1.6's layout draws 132.5 mW, 0.15 mW less than release
+  1.4's layout (run power-split-1), so the rise is the heavier traffic's.
 - Cell area: 20,479 um2 against the goal of 20,000 (`tb/pending`), carried since release
   1.2 and smaller than release 1.4's 20,687.
 - Hold buffers: 4,037 against the plan's bar of 4,000 (`tb/pending`), after the routing
@@ -115,6 +124,12 @@ Open:
 
 Known weaknesses of release 1.6:
 
+- Sign-off's lock holds the testbench, model and design file of `rtl/` (release 1.1's, on
+  revision 0x50570101). Release 1.6's testbench and model are those files with ECO 3's
+  patches, which the lock does not cover.
+- The west edge's pins follow the netlist: 98 of the 140 lie elsewhere than in releases 1.4
+  and 1.5, so a chip routed to the older abstract must route them again (integration notes,
+  section "Edges and pins").
 - With `timer` 0, an open packet on a VC that gets no further cell keeps its slots until a
   commit closes it. If such packets hold every slot and cells come only to VCs with nothing
   open, every cell is refused, since a refusal with nothing open closes nothing; free slots
@@ -130,7 +145,9 @@ Known weaknesses of release 1.6:
   `cell_ready` falls at 7 (run dispatch-1).
 - The mutant draw leaves one new survivor, `disp_valid` held high at one engine, which no
   test can see since an idle bus shows beat 0, which no engine takes; it is argued in
-  `tb/README.rst` with a probe. Seeds 1 to 4 were not drawn on this RTL.
+  `tb/README.rst` with a probe. Seeds 1 and 2 drawn on this RTL leave only the survivors
+  that the testbench notes list for them, and seed 1 catches 25 of 30, one short of the bar
+  (run mutants-eco3-1). Seeds 3 and 4 were not drawn on it.
 - The bank read check allows a quarter period around a one-cycle requirement, so an easing
   of a few ps by latency, uncertainty or derate would go unseen, and it reports no hold.
 - The zero test of ECO 2 takes bit 15 of the address for the state table; a register added
@@ -233,13 +250,13 @@ Known weaknesses carried from earlier releases:
 |---|---|
 | `rtl/` | SystemVerilog, one module a file but the two kit cell wrappers, which share one |
 | `model/` | reference model |
-| `tb/` | testbench, probes, memory and clock gate models, scan and reset benches, crossbar proof |
+| `tb/` | testbench (locked at release 1.1's content), probes, memory and clock gate models, scan and reset benches, crossbar proof, and the pending list |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout and hand-off scripts, one a stage, the south pin list and its generator |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `tools/` | everything that names the team's tools, with their versions and the step each runs |
-| `eco/` | patches of an ECO to the RTL, model and testbench, applied to a copy in the build folder; none for release 1.6, and ECO 2's in `eco/release-1.5` |
+| `eco/` | patches of an ECO to the RTL, model and testbench, applied to a copy in the build folder: ECO 3's, which make release 1.6, and ECO 2's in `eco/release-1.5` |
 | `doc/` | specification, interface, floorplan note, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -260,7 +277,10 @@ one of its inputs changes.
     make memory_access  # each memory's accesses and clocked cycles on the workload run
     make bank_watch     # the bank model's slot watch on a gated clock, at 7 and 8 cycles
     make prove          # the write crossbar's grant bound, about 25 minutes
-    make signoff        # the layout from nothing, the sign-off command and the own checks
+    make eco_final      # ECO 3: the patched copy synthesized and laid out again, with GDS
+    make eco_bench      # every testbench run on the patched copy
+    make signoff        # both layouts from nothing, the sign-off command and the own checks
+    make eco_own        # the own checks on the ECO layout, after its sign-off run
 
 Releases 1.0 to 1.3 are rebuilt by `make signoff`, and their views by `make handoff`, in a
 checkout of their release commits with `build/` on an empty folder: 0cf7abf (1.0), dd3d326
@@ -271,7 +291,9 @@ release 1.3 commit a738ddc, whose views fail the budget check, is recorded in
 Release 1.5, release 1.4's layout with ECO 2, is rebuilt by `make signoff` in a checkout of
 7d31f5d, its release commit (`runs/release-1.5.rst`), or of 4db9838, its last
 (`runs/release-1.5-check.rst`), where the ECO rules find ECO 2's patches in `eco/` and `make
-eco_change` and `make eco_changes` run its stages and comparisons. Release 1.6's release
-commit is c960848 (`runs/release-1.6.rst`).
+eco_change` and `make eco_changes` run its stages and comparisons. Release 1.6's first
+release commit c960848 (`runs/release-1.6.rst`) fails sign-off's lock check, and its
+release commit is now e03fa8c (run release-1.6-3), whose `make signoff` rebuilds release
+1.4's layout and ECO 3's.
 
 The test command, which CI runs, is `make check`.
