@@ -142,3 +142,4 @@ ci-24,e03fa8c,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files b
 power-split-1,e03fa8c,sign-off,,,,,,,,signoff run --only power on release 1.6's layout with a probe design file whose workload run is the locked testbench's (release 1.4's): 132.46 mW against release 1.4's layout's 132.61 mW on the same run and release 1.6's 137.90 mW on its own workload run; the rise is the new workload's.
 release-1.6-3,e03fa8c,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6 as ECO 3 from a clean clone with the locked files beside it: make signoff ECO_SIGNOFF_FLAGS=--record in 116 minutes rebuilt release 1.4's layout (md5 522b94fd..., SIGNOFF OPEN pwe on the area goal, lock 3 of 3, record 16 of 16) and release 1.6's (md5 6974aafa..., SIGNOFF OPEN pwe_eco on the area and power goals, lock 2 of 2, frozen 5 of 5 with the west pins excepted); own checks pass on release 1.4, OPEN on the listed hold buffer row on release 1.6; make handoff check_handoff passes (least 3.3 ps)."
 mutants-eco3-1,e03fa8c,mutants,,,,,,,,"signoff run signoff/pwe_eco.toml --only mutants with seeds 1 and 2 on ECO 3's patched RTL, 4 cores: seed 1 catches 25 of 30 (one short of the bar, as on release 1.0) and 19 of 20 in control; seed 2 passes. Every survivor is a row of the testbench notes' table for its seed (seed 1: turn[7], op_access, counter 0's gate, read_waited, free_next[4], send_beat's reset value, now control mutant 96 against 95; seed 2: cfg[96], dec_store, waited[5]). Seeds 3 and 4 not drawn."
+ci-25,b796eb3,CI,,,,,,,,"bash .ci/run from a clean clone of the README commit with the locked files beside it, an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE): 12 of 12 steps in 24 minutes, lock passing in function, early and eco_function; final DEFs 522b94fd... (release 1.4) and 6974aafa... (release 1.6), as run release-1.6-3."
