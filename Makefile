@@ -431,8 +431,8 @@ signoff_figures:
 	  --own $(OWN_FIGURES) | tee $(OWN_RUN)/signoff_figures.log
 
 # SIGN-OFF
-# Every stage is rebuilt from nothing: the release, and then the ECO in eco/, if any, on its
-# routed database. The sign-off command runs on each configuration in turn, on a pinned number of
+# Every stage is rebuilt from nothing: the release, and then the ECO in eco/, if any, by its
+# method. The sign-off command runs on each configuration in turn, on a pinned number of
 # cores, which its peak memory allows beside nothing else. The own scripts run on each
 # layout even when the command fails, and each failure fails the target. After a change
 # that moves the main figures, SIGNOFF_FLAGS=--record (ECO_SIGNOFF_FLAGS for the ECO's

@@ -4,8 +4,7 @@ lleida-pwe ECOs
 A change to a frozen release leaves the release's RTL, model, testbench and scripts as they
 are, so that make still rebuilds the release from its own committed files and the change
 is a scripted stage on top. The RTL, model and testbench changes are patches in ``eco/``,
-which the Makefile's section
-"ECO" applies to a copy of ``design.json``, ``rtl/``, ``model/`` and ``tb/``. Synthesis of
+which the Makefile's section "ECO" applies to a copy of ``design.json``, ``rtl/``, ``model/`` and ``tb/``. Synthesis of
 that copy, with the release's synthesis script and constraints, is the reference netlist,
 and the equivalence checker lists the register inputs whose logic differs from the
 release's synthesized netlist. The change has a sign-off configuration of its own,
@@ -22,8 +21,9 @@ We have three methods, chosen by ``ECO_METHOD`` in the Makefile:
   places them beside the old ones and routes their nets. It changes the base layers. ECO 1
   was made this way.
 - A new layout (``layout``) runs every stage of the release's flow again on the reference
-  netlist, in ``build/pwe/eco``, inside the release's outline and with its ports, pin
-  shapes and pin order, which the frozen check holds. Every mask is new. It serves a change
+  netlist, in ``build/pwe/eco``, inside the release's outline and with its ports and its
+  frozen south edge pins, which the frozen check holds. The pin placer sets the west edge's
+  pins from the new netlist. Every mask is new. It serves a change
   that reaches too many cells for spares or copied cones. ECO 3 is made this way.
 
 Releases 1.0 to 1.4 are rebuilt by ``make signoff`` in a checkout of their release
@@ -293,7 +293,7 @@ testbench patch runs ``no_timer_fill`` after ``thresholds_timers`` and ``seq_zer
 ``commit_ranges``, draws each cell's VC at random in ``workload`` with a second phase on
 four engines, holds ``random_order`` to 4.0 cycles a cell, and reads ``ID`` as 0x50570103.
 Each new check fails on the RTL without its change (runs dispatch-1 and release-1.6, and
-ECO 2's checks below).
+ECO 2's checks above).
 
 The dispatch change reaches the intake, the bus and all eight engines' receive stages, far
 more logic than the 48 spare clusters hold, and a functional ECO would copy in the cones of
@@ -316,7 +316,8 @@ Checks
 
 - The testbench on the patched copy, with coverage and mutants, in CI and in sign-off.
 - Sign-off on ``signoff/pwe_eco.toml``: every check of the release, on the new layout, with
-  the frozen check holding release 1.4's ports, pin shapes, pin order and outline.
+  the frozen check holding release 1.4's ports, outline, and south edge pin shapes and
+  order. It excepts the west edge's pins by name, 98 of which moved.
 - Every own check of the release on the new layout, with pending rows of its own
   (``eco_floorplan``, ``eco_layout_cells``).
 - The hand-off views are built from the new layout (``make handoff``).

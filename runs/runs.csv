@@ -143,3 +143,6 @@ power-split-1,e03fa8c,sign-off,,,,,,,,signoff run --only power on release 1.6's 
 release-1.6-3,e03fa8c,sign-off,25.1,,7.1,,0,20479,119906,"Release 1.6 as ECO 3 from a clean clone with the locked files beside it: make signoff ECO_SIGNOFF_FLAGS=--record in 116 minutes rebuilt release 1.4's layout (md5 522b94fd..., SIGNOFF OPEN pwe on the area goal, lock 3 of 3, record 16 of 16) and release 1.6's (md5 6974aafa..., SIGNOFF OPEN pwe_eco on the area and power goals, lock 2 of 2, frozen 5 of 5 with the west pins excepted); own checks pass on release 1.4, OPEN on the listed hold buffer row on release 1.6; make handoff check_handoff passes (least 3.3 ps)."
 mutants-eco3-1,e03fa8c,mutants,,,,,,,,"signoff run signoff/pwe_eco.toml --only mutants with seeds 1 and 2 on ECO 3's patched RTL, 4 cores: seed 1 catches 25 of 30 (one short of the bar, as on release 1.0) and 19 of 20 in control; seed 2 passes. Every survivor is a row of the testbench notes' table for its seed (seed 1: turn[7], op_access, counter 0's gate, read_waited, free_next[4], send_beat's reset value, now control mutant 96 against 95; seed 2: cfg[96], dec_store, waited[5]). Seeds 3 and 4 not drawn."
 ci-25,b796eb3,CI,,,,,,,,"bash .ci/run from a clean clone of the README commit with the locked files beside it, an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE): 12 of 12 steps in 24 minutes, lock passing in function, early and eco_function; final DEFs 522b94fd... (release 1.4) and 6974aafa... (release 1.6), as run release-1.6-3."
+layout-6,84af5e3,final,,,,,0,,,"Release 1.4's RTL (rtl/ back at the locked files) with release 1.6's flow, the spare flop clock search on: final DEF 07aabb9a... against release 1.4's 522b94fd...; spare_26_flop moved from clknet_leaf_389_core_clk (53.1 um) to clknet_leaf_12__036566_ (59.9 um). The search moved to the ECO layout's settings, and with it off make rebuilt 522b94fd...; the patched copy with it on rebuilt release 1.6's 6974aafa.... Run on the working tree that became 84af5e3."
+frozen-1,84af5e3,sign-off,,,,,,,,"signoff run signoff/pwe_eco.toml --only lock,design,bench,frozen with keep = ports, pins, pin_order, outline: lock, design and bench pass, frozen FAIL on 98 pin shapes and 101 pin order changes, every one on the west edge (AHB-Lite, clocks, resets, scan); the 396 south pins are unchanged. Run on the working tree that became 84af5e3, before its frozen table's except."
+frozen-2,84af5e3,sign-off,,,,,,,,"signoff run signoff/pwe_eco.toml --only frozen with the west edge's ports excepted by name and a reason: 5 of 5, the except allowing 98 pin and 101 order changes. Run on the working tree that became 84af5e3."

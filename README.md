@@ -87,17 +87,18 @@ Closed:
 
 - Specification (`doc/plan.rst`), interface description (`doc/interface.rst`, revision
   0x50570103), review table (`doc/design_review.rst`, with the sections of ECO 1, releases
-  1.2 to 1.4, ECO 2 and release 1.6), the three ECO methods and ECOs 1 to 3 (`doc/eco.rst`), a one-page floorplan
-  note with each bank's placement and read slack (`doc/floorplan.rst`), and integration
-  notes (`doc/integration.rst`).
+  1.2 to 1.4, ECO 2 and release 1.6), the three ECO methods and ECOs 1 to 3
+  (`doc/eco.rst`), a one-page floorplan note with each bank's placement and read slack
+  (`doc/floorplan.rst`), and integration notes (`doc/integration.rst`).
 - RTL of every unit at full size, eight engines, a clock gate for each memory, 48 spare cell
   clusters and 32 revision tie cells.
 - Reference model and self-checking testbench (`tb/README.rst`, which ECO 3's testbench
   patch brings to release 1.6): the twelve runs pass on `rtl/` with the locked testbench and
   on the patched copy with the patched one. The refusal close's test (`no_timer_fill`, after
   `thresholds_timers`) and the random-order rate checks of `workload` and `random_order`
-  fail on release 1.5's RTL (run dispatch-1 and commit 1c58efa). Coverage is 99.5% of lines and 99.3% of
-  branches, and the mutant draw catches 29 of 30 and 19 of 20 in control logic.
+  fail on release 1.5's RTL (run dispatch-1 and commit 1c58efa). Coverage is 99.5% of
+  lines and 99.3% of branches, and the mutant draw catches 29 of 30 and 19 of 20 in control
+  logic.
 - The write crossbar's grant bound, proved by induction at two, four and eight engines
   (`make prove`, `tb/formal/README.rst`).
 - Synthesis proved equal to the RTL, and the routed netlist to the synthesized one.
