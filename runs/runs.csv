@@ -146,3 +146,4 @@ ci-25,b796eb3,CI,,,,,,,,"bash .ci/run from a clean clone of the README commit wi
 layout-6,84af5e3,final,,,,,0,,,"Release 1.4's RTL (rtl/ back at the locked files) with release 1.6's flow, the spare flop clock search on: final DEF 07aabb9a... against release 1.4's 522b94fd...; spare_26_flop moved from clknet_leaf_389_core_clk (53.1 um) to clknet_leaf_12__036566_ (59.9 um). The search moved to the ECO layout's settings, and with it off make rebuilt 522b94fd...; the patched copy with it on rebuilt release 1.6's 6974aafa.... Run on the working tree that became 84af5e3."
 frozen-1,84af5e3,sign-off,,,,,,,,"signoff run signoff/pwe_eco.toml --only lock,design,bench,frozen with keep = ports, pins, pin_order, outline: lock, design and bench pass, frozen FAIL on 98 pin shapes and 101 pin order changes, every one on the west edge (AHB-Lite, clocks, resets, scan); the 396 south pins are unchanged. Run on the working tree that became 84af5e3, before its frozen table's except."
 frozen-2,84af5e3,sign-off,,,,,,,,"signoff run signoff/pwe_eco.toml --only frozen with the west edge's ports excepted by name and a reason: 5 of 5, the except allowing 98 pin and 101 order changes. Run on the working tree that became 84af5e3."
+ci-26,ad701e5,CI,,,,,,,,"bash .ci/run from a clean clone of the last reviewed commit with the locked files beside it, an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE): 12 of 12 steps in 22 minutes, lock passing in both configurations; final DEFs 522b94fd... (release 1.4) and 6974aafa... (release 1.6)."

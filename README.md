@@ -55,7 +55,8 @@ which ran `make signoff ECO_SIGNOFF_FLAGS=--record` and then `make handoff check
 from a clean clone of the release commit e03fa8c, with `build/` on a new empty folder. Its
 layout is byte for byte that of runs release-1.6 (6322898) and release-1.6-2 (c960848), and
 each figure equals theirs. Later commits change documents, records and the reason text of
-one pending row; run ci-25 on b796eb3 rebuilt the same layouts. A figure marked
+one pending row and a comment of the Makefile; runs ci-25 on b796eb3 and ci-26 on ad701e5
+rebuilt the same layouts. A figure marked
 estimate rests on the kit's typical-only memory views or their power (specification, section
 "Memory views").
 
@@ -108,9 +109,9 @@ Closed:
   release-1.5-check). Its patches and stages stay in `eco/release-1.5` and `flow/`, outside
   the build and CI (`doc/eco.rst`).
 - CI: `make check` passes from a clean clone with an empty home folder, 12 of 12 steps
-  (release 1.4's and ECO 3's), in 24 to 26 minutes (runs ci-24 on e03fa8c and ci-25 on
-  b796eb3, which rebuilt both layouts byte for byte), with sign-off's lock check passing on
-  both configurations.
+  (release 1.4's and ECO 3's), in 22 to 26 minutes (runs ci-24 on e03fa8c, ci-25 on
+  b796eb3 and ci-26 on ad701e5, which rebuilt both layouts byte for byte), with sign-off's
+  lock check passing on both configurations.
 
 Open:
 
