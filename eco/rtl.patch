@@ -1,5 +1,5 @@
 diff --git a/rtl/pwe.sv b/rtl/pwe.sv
-index 1f0eb6f..f33b2ea 100644
+index 1f0eb6f..e432f4d 100644
 --- a/rtl/pwe.sv
 +++ b/rtl/pwe.sv
 @@ -88,6 +88,7 @@ module pwe #(
@@ -10,7 +10,15 @@ index 1f0eb6f..f33b2ea 100644
    logic [ENGINES-1:0]    engine_room;
    logic [ENGINES-1:0]    engine_init_done;
    logic                  init_done;
-@@ -182,6 +183,7 @@ module pwe #(
+@@ -112,6 +113,7 @@ module pwe #(
+   logic [ENGINES-1:0]        link_gnt;
+   logic                      clp1_block;
+   logic [11:0]               free_count;
++  logic                      slots_out;
+ 
+   // ENGINES TO BUILDER
+   logic [ENGINES-1:0]        desc_valid;
+@@ -182,6 +184,7 @@ module pwe #(
      .disp_beat    (disp_beat),
      .disp_data    (disp_data),
      .disp_vc      (disp_vc),
@@ -18,7 +26,7 @@ index 1f0eb6f..f33b2ea 100644
      .engine_room  (engine_room),
      .events       (intake_events)
    );
-@@ -200,6 +202,7 @@ module pwe #(
+@@ -200,12 +203,14 @@ module pwe #(
        .disp_beat   (disp_beat),
        .disp_data   (disp_data),
        .disp_vc     (disp_vc),
@@ -26,6 +34,23 @@ index 1f0eb6f..f33b2ea 100644
        .room        (engine_room[engine]),
        .now         (now),
        .slot_avail  (slot_avail[engine]),
+       .slot_next   (slot_next[engine]),
+       .slot_take   (slot_take[engine]),
+       .clp1_block  (clp1_block),
++      .slots_out   (slots_out),
+       .wr_req      (wr_req[engine]),
+       .wr_bank     (wr_bank[engine]),
+       .wr_row      (wr_row[engine]),
+@@ -303,7 +308,8 @@ module pwe #(
+     .free_gnt    (free_gnt),
+     .clp1_limit  (clp1_limit),
+     .clp1_block  (clp1_block),
+-    .free_count  (free_count)
++    .free_count  (free_count),
++    .slots_out   (slots_out)
+   );
+ 
+   // PACKET BUILDER
 diff --git a/rtl/pwe_ahb.sv b/rtl/pwe_ahb.sv
 index 881ca54..a5346e7 100644
 --- a/rtl/pwe_ahb.sv
@@ -53,8 +78,40 @@ index 881ca54..a5346e7 100644
    end
  
    // ANSWER REGISTER
+diff --git a/rtl/pwe_bufmgr.sv b/rtl/pwe_bufmgr.sv
+index 400144b..98e2a6e 100644
+--- a/rtl/pwe_bufmgr.sv
++++ b/rtl/pwe_bufmgr.sv
+@@ -22,7 +22,8 @@ module pwe_bufmgr #(
+   output logic                     free_gnt,
+   input  logic [11:0]              clp1_limit,
+   output logic                     clp1_block,
+-  output logic [11:0]              free_count
++  output logic [11:0]              free_count,
++  output logic                     slots_out
+ );
+ 
+   localparam logic [11:0] SLOT_TOTAL = 12'd2048;
+@@ -322,6 +323,17 @@ module pwe_bufmgr #(
+     end
+   end
+ 
++  // OUT OF SLOTS
++  // No fresh slot, an empty list and an engine without a slot: the next cell for that engine
++  // is refused. The engines' sweeps then close the open packets and SDUs that have no timer.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      slots_out <= 1'b0;
++    end else begin
++      slots_out <= ~fresh_left & (list_count == 12'd0) & ~(&slot_avail);
++    end
++  end
++
+   // CHECKS
+   // Every free slot is fresh, listed, on its way to an engine or held for one.
+   logic [11:0] held_total;
 diff --git a/rtl/pwe_engine.sv b/rtl/pwe_engine.sv
-index dadfb63..deb3447 100644
+index dadfb63..3e8398f 100644
 --- a/rtl/pwe_engine.sv
 +++ b/rtl/pwe_engine.sv
 @@ -13,6 +13,7 @@ module pwe_engine #(
@@ -65,7 +122,15 @@ index dadfb63..deb3447 100644
    output logic         room,
  
    input  logic [11:0]  now,
-@@ -94,6 +95,7 @@ module pwe_engine #(
+@@ -22,6 +23,7 @@ module pwe_engine #(
+   input  logic [10:0]  slot_next,
+   output logic         slot_take,
+   input  logic         clp1_block,
++  input  logic         slots_out,
+ 
+   // CELL WRITES
+   output logic         wr_req,
+@@ -94,6 +96,7 @@ module pwe_engine #(
      .disp_beat      (disp_beat),
      .disp_data      (disp_data),
      .disp_vc        (disp_vc),
@@ -73,7 +138,33 @@ index dadfb63..deb3447 100644
      .room           (room),
      .take           (issue_cell),
      .ready          (cell_ready),
-@@ -356,6 +358,7 @@ module pwe_engine #(
+@@ -171,6 +174,17 @@ module pwe_engine #(
+     end
+   end
+ 
++  // The buffer manager's out-of-slots flag, registered again here for its wire
++  logic slots_short;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      slots_short <= 1'b0;
++    end else begin
++      slots_short <= slots_out;
++    end
++  end
++
+   // OPERATION REGISTER
+   // The row index doubles as the table clear counter after reset.
+   logic         op_cell;
+@@ -348,6 +362,7 @@ module pwe_engine #(
+   logic        count_reached;
+   logic signed [11:0] age;
+   logic        expired;
++  logic        reclaim;
+   logic        config_change;
+   logic        sdu_user;
+   logic        sdu_skip;
+@@ -356,6 +371,7 @@ module pwe_engine #(
    logic        clp_refused;
    logic        refuse_clp;
    logic        refuse_buffer;
@@ -81,18 +172,30 @@ index dadfb63..deb3447 100644
    logic        store;
    logic        sdu_abort;
    logic        close_count;
-@@ -402,6 +405,10 @@ module pwe_engine #(
+@@ -386,6 +402,7 @@ module pwe_engine #(
+   assign count_reached = ({1'b0, run.cells} + 9'd1) >= {4'd0, cfg.cell_count};
+   assign age = signed'(now - run.deadline);
+   assign expired = run.open & (cfg.timer != 11'd0) & (age >= 12'sd0);
++  assign reclaim = run.open & (cfg.timer == 11'd0) & slots_short;
+ 
+   assign config_change = |((op_wdata ^ cfg) & CLOSE_FIELDS);
+ 
+@@ -402,16 +419,23 @@ module pwe_engine #(
    assign close_count = store & mode_cells & count_reached;
    assign sdu_end = store & mode_sdu & cell_last;
  
-+  // A refused cell sends the open packet of a cell-mode VC as a timer close does. Without
-+  // it a VC with timer 0 keeps its slots while every later cell is refused.
++  // A refused cell sends the open packet of a cell-mode VC as a timer close does, which
++  // frees its slots at once.
 +  assign refuse_close = mode_cells & (refuse_clp | refuse_buffer) & run.open;
 +
    // Sweep and commit outcomes
-   assign sweep_close = op_sweep & expired & ~mode_off;
+-  assign sweep_close = op_sweep & expired & ~mode_off;
++  // A packet or SDU without a timer is closed by the sweep while the buffer is out of slots,
++  // so that no configuration can hold every slot for good. Such an SDU is discarded, and the
++  // rest of its cells up to its last are dropped.
++  assign sweep_close = op_sweep & (expired | reclaim) & ~mode_off;
    assign commit = op_access & op_write & ~op_table;
-@@ -409,9 +416,9 @@ module pwe_engine #(
+   assign commit_close = commit & (run.open | run.discarding) & config_change;
    assign commit_refused = commit_close & run.open & desc_full;
  
    // Actions
@@ -104,7 +207,28 @@ index dadfb63..deb3447 100644
    assign state_write = store | clear | (op_access & op_write & op_table);
  
    // CRC advance over one cell, from the preset at an SDU's first cell
-@@ -693,7 +700,7 @@ module pwe_engine #(
+@@ -474,8 +498,9 @@ module pwe_engine #(
+         dec_events[EV_NO_BUFFER] <= refuse_buffer;
+         dec_events[EV_CLP1_DROP] <= refuse_clp;
+         dec_events[EV_OVERSIZE] <= sdu_oversize;
+-        dec_events[EV_SDU_DISCARD] <= (mode_sdu & (refuse_clp | refuse_buffer)) | (mode_sdu & commit_close & run.open & ~commit_refused);
+-        dec_events[EV_TIMEOUT] <= mode_sdu & sweep_close;
++        dec_events[EV_SDU_DISCARD] <= (mode_sdu & (refuse_clp | refuse_buffer)) | (mode_sdu & commit_close & run.open & ~commit_refused)
++                                      | (mode_sdu & sweep_close & reclaim);
++        dec_events[EV_TIMEOUT] <= mode_sdu & sweep_close & expired;
+       end
+       slot_take <= stage_decide & store;
+     end
+@@ -493,7 +518,7 @@ module pwe_engine #(
+     dec_discard <= discard;
+     dec_sdu_end <= sdu_end;
+     dec_clear <= clear;
+-    dec_keep_discarding <= sdu_abort & ~cell_last;
++    dec_keep_discarding <= (sdu_abort & ~cell_last) | (mode_sdu & sweep_close & reclaim);
+     dec_single <= store ? ~run.open : run.cells == 8'd1;
+     dec_clp_any <= run.clp | (store & cell_clp);
+     dec_crc <= crc_advanced ^ op_remainder;
+@@ -693,7 +718,7 @@ module pwe_engine #(
        one_operation: assert (3'(stage_read) + 3'(stage_fetch) + 3'(stage_decide) + 3'(stage_build) + 3'(stage_write) <= 3'd1);
        parked_not_overwritten: assert (!(stage_build && dec_push) || !desc_full);
        valid_only_when_parked: assert (!desc_valid || desc_full);
@@ -286,7 +410,7 @@ index fe70d3a..2b8ec5b 100644
    end
  
 diff --git a/rtl/pwe_pkg.sv b/rtl/pwe_pkg.sv
-index 3ffc55d..b46e021 100644
+index 3ffc55d..196a17d 100644
 --- a/rtl/pwe_pkg.sv
 +++ b/rtl/pwe_pkg.sv
 @@ -107,7 +107,7 @@ package pwe_pkg;
@@ -294,7 +418,7 @@ index 3ffc55d..b46e021 100644
    localparam logic [17:0] TABLE_STATIC    = 18'h10000;  // VC * 16 + word * 4
    localparam logic [17:0] TABLE_STATE     = 18'h18000;  // VC * 16 + word * 4
 -  localparam logic [31:0] ID_VALUE        = 32'h5057_0101;
-+  localparam logic [31:0] ID_VALUE        = 32'h5057_0103;
++  localparam logic [31:0] ID_VALUE        = 32'h5057_0104;
  
    // VC TO ENGINE
    // The engine is the VC's low field XORed with every other field of the same width, so

@@ -15,7 +15,7 @@ index 5693863..0b68c37 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index ef97cdf..0e86647 100644
+index ef97cdf..abceca3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -13,7 +13,10 @@ the state words of the run's VCs are read and compared with the model.
@@ -46,17 +46,19 @@ index ef97cdf..0e86647 100644
  ``port_major``         VCs numbered by port (``32 * port + k``), all ports in turn
  ``pkt_ready_toggle``   ``pkt_ready`` toggling at random, with SDUs and CLP cells
  ``sdu_lengths``        every SDU length from 1 to 96 bytes, the 192-cell limit, CRC and length
-@@ -55,12 +61,18 @@ run                    what it covers
+@@ -55,12 +61,20 @@ run                    what it covers
  ``first_packets``      fresh slots after power-on and after a core reset, at full rate
  ``thresholds_timers``  time base, concatenation timers at the sweep's wrap, the CLP1 threshold,
                         no free slot, and a clear of every counter
 +``no_timer_fill``      after ``thresholds_timers`` in its run: from a core reset, 80 VCs in modes
 +                       1 and 2 with 28-cell packets and timer 0 get 26 cells each, 32 more than
-+                       the buffer holds, then two more each
++                       the buffer holds, then two more each; then twice from a core reset, idle
++                       VCs with timer 0 hold every slot (cell-mode packets and SDUs, then SDUs
++                       alone) while 16 VCs with timers get 20 cells each
  ``misframe``           framing and tag errors, OAM cells, the register map, static record
                         read-back and dispatch turns
 -``commit_ranges``      the ID of revision 0x50570101, commits at each limit of ``cell_count`` and
-+``commit_ranges``      the ID of revision 0x50570103, commits at each limit of ``cell_count`` and
++``commit_ranges``      the ID of revision 0x50570104, commits at each limit of ``cell_count`` and
                         ``sdu_max`` and in mode 0, refused commits among cells and timer closes, a
                         retry of word 3 alone, a refused commit with a descriptor parked, and
                         ``seq`` writes whose data would be out of range as static word 3
@@ -66,7 +68,7 @@ index ef97cdf..0e86647 100644
  =====================  ===========================================================================
  
  ``make bench`` runs every entry in the simulator in four states. ``make bench-random`` runs
-@@ -75,6 +87,10 @@ Checks beyond the model
+@@ -75,6 +89,10 @@ Checks beyond the model
    table clear is done, and neither is unknown once the core is out of reset.
  - The packet bus holds a beat while ``pkt_ready`` is low, frames every packet with one
    ``pkt_sop`` and one ``pkt_eop`` and has no unknown bit in a valid beat.
@@ -77,12 +79,12 @@ index ef97cdf..0e86647 100644
  - Every AHB access ends within 25 ``hclk`` cycles of its address phase, with a two-cycle
    ERROR where one is due.
  - Every write of static words 0 to 2 that the bench posts has its four reserved bits at zero.
-@@ -85,14 +101,30 @@ Checks beyond the model
+@@ -85,14 +103,44 @@ Checks beyond the model
    as 1 at each engine. Writes of state words 0 to 2 between staging writes must be refused and
    leave the staging register alone.
  - In ``commit_ranges`` both records of a VC are read before and after its refused commits and
 -  must not change. The ID is compared with 0x50570101 itself, not with the design package.
-+  must not change. The ID is compared with 0x50570103 itself, not with the design package.
++  must not change. The ID is compared with 0x50570104 itself, not with the design package.
    The run also writes ``seq`` with data that would be refused as static word 3 in modes 1, 2
    and 3. Each write must be answered OKAY and read back, and both records of the VC must be as
    before once ``seq`` is restored.
@@ -101,6 +103,20 @@ index ef97cdf..0e86647 100644
 +  less the cells held. A cell to a VC that had a cell refused and one to a VC outside the 80
 +  must then be stored with no further refusal, and ``FREE_SLOTS`` must read 2,048 after
 +  commits close the open packets.
++- The idle holders of ``no_timer_fill`` are 80 VCs spread evenly over the engines, 64 in modes
++  1 and 2 and 16 in mode 3 in the first pass and all 80 in mode 3 in the second, all with
++  timer 0. They take 25 cells each, after which ``FREE_SLOTS`` must read 48. First cells to 56
++  new VCs of the same kinds, in turn over the engines, then take the other slots and find
++  none, and these VCs fall idle too. Two VCs on each engine in modes 1 and 2, with packets of 1
++  to 4 cells and timer 2, get 20 cells each, a round every 600 cycles. Packets must leave in
++  those rounds and ``FREE_SLOTS`` must then be above 0; a further round must be stored whole,
++  with no refusal, and each of those VCs must send a packet for it. ``FREE_SLOTS`` must read
++  2,048 after commits close everything.
++- Where the buffer may run out, the model takes a short packet of a VC without a timer as
++  closed by a refused cell or by the sweep. The VC's next cell is then refused or starts the
++  next packet, which that packet's cells tell. Until they do, the refusal counts are checked
++  as a range, and each lost SDU without a timer counts as refused or discarded by the sweep.
++  The exact counts are checked once every VC is closed.
  - In ``misframe`` each engine in turn gets five one-cell packets at once, more than it has
    room for, while the other engines take cells back to back. Round robin dispatch serves each
    waiting cell within one turn of the engines, so the last of the five packets must leave
@@ -110,7 +126,7 @@ index ef97cdf..0e86647 100644
  
  The bank macro model ``fakeram7_256x256`` also checks how the cell buffer is used, because
  its pins are the only place where every netlist and the RTL show a bank write. A read of a
-@@ -147,6 +179,7 @@ sequence at the ports can tell it from the design, and open otherwise.
+@@ -147,6 +195,7 @@ sequence at the ports can tell it from the design, and open otherwise.
  seed  draw     number  change                                                              closed
  ====  =======  ======  ==================================================================  ===========
  0     all      4       ``pwe_wxbar.sv:45``, ``~read_waited`` inverted in ``urgent``        argued
@@ -118,7 +134,7 @@ index ef97cdf..0e86647 100644
  1     all      0       ``pwe_intake.sv:341``, ``turn[7]`` inverted                         open
  1     all      2       ``pwe_engine.sv:202``, hold value of ``op_access`` inverted         argued
  1     all      9       ``op_wdata[2]`` stuck at 0 at the static macro of engine 6          killed
-@@ -180,7 +213,8 @@ Each argument rests on a property of the RTL, which the simulator's runs assert
+@@ -180,7 +229,8 @@ Each argument rests on a property of the RTL, which the simulator's runs assert
  ``tb/pwe_probes.sv``, bound into the design's modules. That file stays out of the sign-off
  bench, whose rules forbid reaching into the design, and its assertions hold in every run of
  ``make bench``. Each assertion was seen to fail once, inverted or on a run that writes a
@@ -128,7 +144,7 @@ index ef97cdf..0e86647 100644
  
  Write order at the banks
  ~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -211,7 +245,7 @@ state word write-back and the descriptor, take it only in the build stage, which
+@@ -211,7 +261,7 @@ state word write-back and the descriptor, take it only in the build stage, which
  clears and which always follows a decide stage. The probe ``build_after_decide`` asserts
  that order.
  
@@ -137,7 +153,7 @@ index ef97cdf..0e86647 100644
  while ``send_busy`` is high, which reset clears and only a launch sets. The probe
  ``send_after_launch`` asserts that.
  
-@@ -250,6 +284,17 @@ In ``pwe_ahb`` the acknowledge is still seen in the cycle after a take, so ``~ac
+@@ -250,6 +300,17 @@ In ``pwe_ahb`` the acknowledge is still seen in the cycle after a take, so ``~ac
  already blocks a new request where control mutant 107 of seed 4 drops ``~answered``. The
  probe ``answered_after_ack`` asserts it.
  
@@ -155,7 +171,7 @@ index ef97cdf..0e86647 100644
  Capture edge of one pool register
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -299,3 +344,7 @@ seed  all, before       all, now          control, before     control, now
+@@ -299,3 +360,7 @@ seed  all, before       all, now          control, before     control, now
  
  The check asks for 26 of 30 and 14 of 20. The default draw, which sign-off uses, passes, and
  so do seeds 2 to 4. Seed 1 stays one short, with two survivors open and four argued.
@@ -304,7 +320,7 @@ index f914181..6599c67 100644
    end
  
 diff --git a/tb/pwe_tests.sv b/tb/pwe_tests.sv
-index 5ac4381..ff34c50 100644
+index 5ac4381..104ec18 100644
 --- a/tb/pwe_tests.sv
 +++ b/tb/pwe_tests.sv
 @@ -21,8 +21,10 @@ module pwe_tests;
@@ -386,7 +402,15 @@ index 5ac4381..ff34c50 100644
      wrap_up(vcs);
  
      // Every cell for one engine: the engine's own peak rate
-@@ -959,7 +984,9 @@ module pwe_tests;
+@@ -909,6 +934,7 @@ module pwe_tests;
+     pwe_tb.model.refused_cells = 0;
+     pwe_tb.model.refused_clp1_cells = 0;
+     pwe_tb.model.refused_sdus = 0;
++    pwe_tb.model.timerless_sdus = 0;
+ 
+     fill_vcs = {fill_vcs, sdu_vcs};
+     wrap_up(fill_vcs);
+@@ -959,7 +985,9 @@ module pwe_tests;
      return 1;
    endfunction
  
@@ -397,7 +421,7 @@ index 5ac4381..ff34c50 100644
    task automatic fill_open(input vc_list_t vcs);
      int ids[$];
      foreach (vcs[index]) begin
-@@ -969,7 +996,7 @@ module pwe_tests;
+@@ -969,7 +997,7 @@ module pwe_tests;
      foreach (vcs[index]) begin
        int cells;
        cells = control.value_of[ids[index]][31:24];
@@ -406,7 +430,7 @@ index 5ac4381..ff34c50 100644
          repeat (pwe_tb.model.vcs[vcs[index]].cfg.cell_count - cells) begin
            pwe_tb.send_cell(vcs[index], 3'b000, 0, 0);
          end
-@@ -985,6 +1012,133 @@ module pwe_tests;
+@@ -985,6 +1013,330 @@ module pwe_tests;
      end
    endtask
  
@@ -526,7 +550,204 @@ index 5ac4381..ff34c50 100644
 +    end
 +    pwe_tb.idle_quiet = 200;
 +    wrap_up(vcs);
++
++    idle_holders(0);
++    idle_holders(1);
 +  endtask
++
++  // IDLE VCS WITHOUT A TIMER HOLDING THE BUFFER
++  // From reset, 80 VCs spread evenly over the engines, all with timer 0, take 2,000 slots: 64
++  // in modes 1 and 2 with 25 cells of 28-cell packets and 16 in mode 3 with the first 25 cells
++  // of 40-cell SDUs, or all 80 in mode 3 when all_sdu is set. First cells to new VCs of the
++  // same kinds, in turn over the engines, take the other 48 slots, and one cell more on each
++  // engine finds none, unless the sweep has freed slots by then. These VCs then fall idle. Two new VCs on each engine, in modes 1 and 2
++  // with packets of 1 to 4 cells and timer 2, get 20 cells each, a round every 600 cycles.
++  // The sweep must close the idle packets and discard the idle SDUs while the buffer is out of
++  // slots: packets of the active VCs leave during the rounds, and after them a further round
++  // is stored whole. Every slot must come back once all is closed.
++  task automatic idle_holders(input bit all_sdu);
++    vc_list_t holders;
++    vc_list_t fillers;
++    vc_list_t active;
++    vc_list_t sdu_vcs;
++    vc_list_t everyone;
++    vc_list_t taken;
++    cell_queue_t pdus[int];
++    int ids[$];
++    int matched;
++    int lost;
++    string pass_name;
++    logic [31:0] refused_before;
++    logic [31:0] refused_rounds;
++    logic [31:0] refused_after;
++    logic [31:0] packets_before;
++    logic [31:0] packets_rounds;
++    logic [31:0] free;
++
++    pass_name = all_sdu ? "idle SDU holders" : "idle holders";
++    pwe_tb.core_reset(pwe_tb.CORE_RESET_CYCLES);
++    pwe_tb.wait_init();
++    holders = spread_vcs(80, taken);
++    taken = holders;
++    fillers = spread_vcs(SLOTS - 25 * 80 + ENGINES, taken);
++    taken = {taken, fillers};
++    active = spread_vcs(2 * ENGINES, taken);
++    foreach (holders[index]) begin
++      holder_config(holders[index], all_sdu || index % 5 == 4, index);
++    end
++    foreach (fillers[index]) begin
++      holder_config(fillers[index], all_sdu || index % 5 == 4, index);
++    end
++    foreach (active[index]) begin
++      pwe_tb.configure(active[index], pwe_tb.make_cfg(active[index], index % 2 == 0 ? MODE_N_TO_ONE : MODE_ONE_TO_ONE,
++                                                      1 + index % 4, 0, 2));
++      pwe_tb.model.allow_refusals(active[index], 1);
++    end
++    pwe_tb.ahb_sync();
++    pwe_tb.idle_quiet = 3000;
++
++    // 25 cells to each holder, one round at a time: 2,000 slots
++    foreach (holders[index]) begin
++      if (mode_of(holders[index]) == MODE_SDU) begin
++        pdus[holders[index]] = pwe_tb.make_sdu(holders[index], 40 * 48 - 8, 40 * 48 - 8, 0, 0, '0);
++      end
++    end
++    for (int round = 0; round < 25; round++) begin
++      foreach (holders[index]) begin
++        if (pdus.exists(holders[index])) begin
++          pwe_tb.send(pdus[holders[index]][round], 0);
++        end else begin
++          pwe_tb.send_cell(holders[index], 3'b000, 0, 0);
++        end
++      end
++    end
++    while (pwe_tb.u_cells.pending() > 0) begin
++      pwe_tb.cycles(16);
++    end
++    pwe_tb.cycles(200);
++    pwe_tb.fetch(REG_FREE_SLOTS, free);
++    if (free != SLOTS - 25 * holders.size()) begin
++      pwe_tb.fail($sformatf("%s: FREE_SLOTS %0d with %0d cells held", pass_name, free, 25 * holders.size()));
++    end
++
++    // One first cell to each filler, in turn over the engines
++    foreach (fillers[index]) begin
++      if (mode_of(fillers[index]) == MODE_SDU) begin
++        cell_queue_t pdu;
++        pdu = pwe_tb.make_sdu(fillers[index], 40 * 48 - 8, 40 * 48 - 8, 0, 0, '0);
++        pwe_tb.send(pdu[0], 0);
++      end else begin
++        pwe_tb.send_cell(fillers[index], 3'b000, 0, 0);
++      end
++    end
++    while (pwe_tb.u_cells.pending() > 0) begin
++      pwe_tb.cycles(16);
++    end
++    pwe_tb.cycles(200);
++    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_NO_BUFFER), refused_before);
++    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_PACKET_OUT), packets_before);
++    $display("%s: %0d cells refused and %0d packets out before the rounds", pass_name, refused_before,
++             packets_before);
++
++    // 20 rounds to the active VCs, one every 600 cycles
++    repeat (20) begin
++      foreach (active[index]) begin
++        pwe_tb.send_cell(active[index], 3'b000, 0, 0);
++      end
++      pwe_tb.cycles(600);
++    end
++    pwe_tb.cycles(3 * 1475);
++    pwe_tb.wait_idle(100000);
++    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_NO_BUFFER), refused_rounds);
++    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_PACKET_OUT), packets_rounds);
++    pwe_tb.fetch(REG_FREE_SLOTS, free);
++    $display("%s: %0d of %0d cells of the rounds refused, %0d packets out, FREE_SLOTS %0d", pass_name,
++             refused_rounds - refused_before, 20 * active.size(), packets_rounds - packets_before, free);
++    if (packets_rounds == packets_before || free == 0) begin
++      pwe_tb.fail($sformatf("%s: %0d packets out in the rounds and FREE_SLOTS %0d, the buffer held for good",
++                            pass_name, packets_rounds - packets_before, free));
++    end
++
++    // SDUs that the sweep discarded, or whose first cell was refused
++    foreach (holders[index]) begin
++      if (mode_of(holders[index]) == MODE_SDU) begin
++        sdu_vcs.push_back(holders[index]);
++      end
++    end
++    foreach (fillers[index]) begin
++      if (mode_of(fillers[index]) == MODE_SDU) begin
++        sdu_vcs.push_back(fillers[index]);
++      end
++    end
++    foreach (sdu_vcs[index]) begin
++      ids.push_back(pwe_tb.post_fetch(TABLE_STATE + 18'(16 * sdu_vcs[index] + 12), "SDU flags"));
++    end
++    pwe_tb.ahb_sync();
++    lost = 0;
++    foreach (sdu_vcs[index]) begin
++      if (control.value_of[ids[index]][0] == 1'b0) begin
++        pwe_tb.model.sdu_lost(sdu_vcs[index]);
++        lost++;
++      end
++    end
++    $display("%s: %0d of %0d SDUs discarded or refused", pass_name, lost, sdu_vcs.size());
++
++    // A further round is stored whole and sent
++    matched = pwe_tb.model.packets_matched;
++    foreach (active[index]) begin
++      pwe_tb.send_cell(active[index], 3'b000, 0, 0);
++    end
++    // Their timers close by the sweep, which visits each VC once in about 32 cycles a local index
++    wait_streams(active, 4 * 1475 + 2 * 32 * (VCS / ENGINES));
++    pwe_tb.fetch(REG_COUNTERS + 18'(4 * EV_NO_BUFFER), refused_after);
++    if (refused_after != refused_rounds) begin
++      pwe_tb.fail($sformatf("%s: %0d of %0d cells refused after the rounds", pass_name,
++                            refused_after - refused_rounds, active.size()));
++    end
++    if (pwe_tb.model.packets_matched < matched + active.size()) begin
++      pwe_tb.fail($sformatf("%s: %0d packets for %0d VCs after the rounds", pass_name,
++                            pwe_tb.model.packets_matched - matched, active.size()));
++    end
++
++    // Closing everything gives back every slot
++    everyone = {holders, fillers, active};
++    pwe_tb.close_all(everyone);
++    pwe_tb.model.settle_refusals();
++    pwe_tb.fetch(REG_FREE_SLOTS, free);
++    if (free != SLOTS) begin
++      pwe_tb.fail($sformatf("%s: FREE_SLOTS %0d with every packet closed", pass_name, free));
++    end
++    pwe_tb.idle_quiet = 200;
++    wrap_up(everyone);
++  endtask
++
++  // VCs taken in turn over the engines, none of those given
++  function automatic vc_list_t spread_vcs(input int count, input vc_list_t taken);
++    vc_list_t vcs;
++    bit used[int];
++    foreach (taken[index]) begin
++      used[taken[index]] = 1;
++    end
++    while (vcs.size() < count) begin
++      int vc;
++      vc = vc_at(vcs.size() % ENGINES, $urandom_range(0, VCS / ENGINES - 1));
++      if (!used.exists(vc)) begin
++        used[vc] = 1;
++        vcs.push_back(vc);
++      end
++    end
++    return vcs;
++  endfunction
++
++  // A VC without a timer: 28-cell packets in modes 1 and 2 by turn, or 192-cell SDUs
++  function automatic void holder_config(input int vc, input bit sdu, input int index);
++    if (sdu) begin
++      pwe_tb.configure(vc, pwe_tb.make_cfg(vc, MODE_SDU, 1, SDU_CELL_MAX, 0));
++    end else begin
++      pwe_tb.configure(vc, pwe_tb.make_cfg(vc, index % 2 == 0 ? MODE_N_TO_ONE : MODE_ONE_TO_ONE, 28, 0, 0));
++    end
++    pwe_tb.model.allow_refusals(vc, 1);
++  endfunction
 +
 +  // One cell to each VC in turn, back to back
 +  function automatic void rounds(input vc_list_t vcs, input int count);
@@ -540,7 +761,7 @@ index 5ac4381..ff34c50 100644
    // FRAMING, TAGS, OAM CELLS AND THE REGISTER MAP
    task automatic misframe();
      vc_list_t vcs;
-@@ -1717,4 +1871,286 @@ module pwe_tests;
+@@ -1717,4 +2069,286 @@ module pwe_tests;
      end
    endfunction
  
