@@ -232,7 +232,9 @@ block expects the following of the multiplexer:
   bits must be zero, or the cell is dropped. Any VC numbering works, port-major numbering
   (``32 * port + k``) included.
 - The bus carries at most one cell every 4 ``core_clk`` cycles (156 Gb/s), which covers 64
-  OC-48 ports, and the block sustains that rate in any order of VCs.
+  OC-48 ports, and the block sustains that rate while no engine gets more than its share of
+  the cells. With the traffic on four engines in random order, a run of cells for one engine
+  can fill the pool and hold ``cell_ready`` low for a few cycles.
 
 Control
 -------

@@ -428,7 +428,7 @@ as unsequenced at the far end.
 Revision 0x50570103 (release 1.6) differs from 0x50570102 (release 1.5) in three points. ``ID``
 reads 0x50570103. In modes 1 and 2, a cell refused for lack of a slot or by the CLP1 threshold
 closes its VC's open packet, which is sent short as a timer close sends it. The dispatch to
-the engines has headroom above the input's peak rate, so the block takes one cell every 4
-core cycles whatever the order of VCs. Release 1.5 left an open packet with ``timer`` 0
-holding its slots after a refusal, so that the buffer could stay full for good, and fell
-below that rate when cells met engines with no room.
+the engines has headroom above the input's peak rate, so a cell that waits for its engine no
+longer costs the dispatch a cycle. Release 1.5 left an open packet with ``timer`` 0
+holding its slots after a refusal, so that the buffer could stay full for good, and its
+dispatch lost a cycle whenever a cell met an engine with no room.

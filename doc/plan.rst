@@ -943,8 +943,8 @@ places each tie where global placement put it, with a spare tie of the other val
 (``spare_revision_b``) abutting it, and locks both. A change in the metal layers alone sets
 bit ``b`` by moving its net from the tie's output pin to the spare's. The map, reset and read
 value of ``ID`` are unchanged: the ties are constants from power-up, so every read of ``ID``
-that the control port serves returns the revision (0x50570102 from release 1.5, whose
-change moved bits 0 and 1 to their spares). A read while the tables clear after a core
+that the control port serves returns the revision (0x50570103 in release 1.6, whose ties
+hold that value from the RTL with no bit moved to a spare). A read while the tables clear after a core
 reset gets an ERROR response, as before (review finding DR-4).
 
 Cost
@@ -1249,4 +1249,8 @@ pool still has entries free.
 
 The workload run measures the cycles per carried cell at full offered load, with each
 cell's VC drawn at random, first over 64 VCs on all eight engines and then over the VCs of
-four engines alone. Both must stay at or below 4.0.
+four engines alone, one cell in 16 cycles for each of them on average. Its draw took 4.0000
+cycles a cell in each phase (run release-1.6-3), and the bench fails either phase above 4.0.
+On four engines that is the figure of one draw, not a bound: a run of cells for one engine,
+faster than its one cell in about 8.3 cycles, can fill the pool and hold ``cell_ready`` low
+for a few cycles.

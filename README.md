@@ -19,7 +19,7 @@ and takes in ECO 2's change (`doc/interface.rst`, "Revisions"; `doc/design_revie
   VC's open packet, which leaves short. Release 1.5 kept such a packet's slots, so that with
   `timer` 0 the buffer could fill with open packets and refuse every cell for good.
 - The dispatch to the engines moves a cell in 3 cycles, against the input's peak of one in
-  4, so the block takes one cell every 4 cycles whatever the order of VCs. Release 1.5's
+  4, so a cell that waits for its engine no longer costs the dispatch a cycle. Release 1.5's
   dispatch ran at exactly the input's peak and lost its cycles when cells met engines with no
   room (4.001 cycles a cell over eight engines in random order, 4.05 over four).
 - A write of state word 3 with `seq` 0 stores 1, as in release 1.5.
