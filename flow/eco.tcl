@@ -70,6 +70,7 @@ proc violations {} {
 proc clock_resizes {} {
   set tree_buffers [concat $::clock_buffers [list $::clock_root_buffer]]
   set resizes {}
+  set ::clock_splits {}
   foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {[regexp {^ICGx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
@@ -83,8 +84,21 @@ proc clock_resizes {} {
       continue
     }
     set slew 0.0
+    set far {}
+    lassign [[$::block findInst [get_name $inst]] getLocation] driver_x driver_y
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_name $inst]/$output]] -filter "direction == input"] {
-      set slew [expr {max($slew, [get_property $pin slew_max])}]
+      set pin_slew [get_property $pin slew_max]
+      lassign [[$::block findInst [get_name [get_property $pin instance]]] getLocation] x y
+      if {$pin_slew > $::eco_clock_slew
+          && abs($x - $driver_x) + abs($y - $driver_y) > $::eco_clock_split_reach * $::dbu} {
+        lappend far $pin
+      } else {
+        set slew [expr {max($slew, $pin_slew)}]
+      }
+    }
+    if {[llength $far] > 0} {
+      puts [format "%s: %d far pins over %.1f ps" [get_name $inst] [llength $far] $::eco_clock_slew]
+      lappend ::clock_splits $far
     }
     if {$slew > $::eco_clock_slew && $larger ne ""} {
       puts [format "%s: %.1f ps at its loads" [get_name $inst] $slew]
@@ -94,13 +108,30 @@ proc clock_resizes {} {
   return $resizes
 }
 
+# A pin over eco_clock_slew farther than eco_clock_split_reach from its net's driver is held
+# back by the wire more than by the driver: on a 60 um branch the next larger size took
+# 63.5 ps at SS to 60.7 ps (run layout-8). Such a pin gets a tree buffer of its own, halfway
+# along, and the driver keeps its size unless its nearer pins need more.
+set dbu [$block getDbUnitsPerMicron]
+proc clock_split {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [[$::block findNet [get_name $net]] getFirstOutput]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [[$::block findInst [get_name [get_property $pin instance]]] getLocation] x y
+  set location [list [expr {($driver_x + $x) / 2.0 / $::dbu}] [expr {($driver_y + $y) / 2.0 / $::dbu}]]
+  set buffer [insert_buffer -buffer_cell [lindex $::clock_buffers 0] -load_pins $pin -location $location \
+    -buffer_name clock_split -net_name clock_split]
+  puts [format "%s: driven by a new %s at %.1f %.1f" [get_full_name $pin] [lindex $::clock_buffers 0] {*}$location]
+  return [$::block findInst [get_name $buffer]]
+}
+
 set before [violations]
 puts "Before the ECO: $before"
 set clock_resizes [clock_resizes]
 set needed [expr {[dict get $before setup] < $eco_setup_margin
   || [dict get $before hold] < $eco_hold_margin
   || [dict get $before slew] > 0 || [dict get $before capacitance] > 0
-  || [llength $clock_resizes] > 0}]
+  || [llength $clock_resizes] > 0 || [llength $clock_splits] > 0}]
 
 # REPAIR
 # The repair aims past zero by what the flow's extraction reads better than sign-off's.
@@ -113,6 +144,12 @@ if {$needed} {
   foreach {inst larger} $clock_resizes {
     puts "[get_name $inst]: from [get_property $inst ref_name] to $larger"
     replace_cell $inst $larger
+  }
+  set split_buffers {}
+  foreach far $clock_splits {
+    foreach pin $far {
+      lappend split_buffers [clock_split $pin]
+    }
   }
 
   repair_design
@@ -128,7 +165,7 @@ if {$needed} {
   repair_design
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $split_buffers $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -46,12 +46,68 @@ foreach inst [$block getInsts] {
   lappend memory_gates $gate
 }
 
+# PORT CONES
+# The logic that an input port with a short budget feeds, up to a few cells deep and
+# stopping at registers and clock gates, is held beside its pin through global placement.
+# Its other inputs have slack to spare and come to it. Left to the placer, the cone of
+# pkt_ready into the packet bus and skid clock gates stood 110 um north of the pin, next to
+# the packer, and the wire to it and back took the enable path 94 ps over (run layout-7).
+set held_cone_cells {}
+foreach {port depth} $held_port_cones {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "held port cone: no port $port"
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set cone {}
+  set front [list [$bterm getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [lsearch -exact $cone $inst] >= 0} {
+          continue
+        }
+        if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]] \
+            || [string match ICG* [$master getName]] || [string match DHL* [$master getName]] \
+            || [string match DLL* [$master getName]]} {
+          continue
+        }
+        lappend cone $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  # Side by side from the row above the pin's, centred on the pin
+  set width 0
+  foreach inst $cone {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set x [expr {[lindex $row_origin 0] + ($pin_x - $width / 2 - [lindex $row_origin 0]) / $site_dbu * $site_dbu}]
+  set y [expr {[lindex $row_origin 1] + $row_dbu}]
+  foreach inst $cone {
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+    lappend held_cone_cells $inst
+  }
+  puts "held beside $port: [llength $cone] cells, [format %.1f [expr {double($width) / $dbu}]] um of row"
+}
+
 # GLOBAL PLACEMENT
 # Global placement weights nets by timing but keeps none of its own buffering and sizing,
 # which it made before the cells were legal and which came to 24,000 rebuffer cells on 1.1.
 # The placement stage's repair_design and setup repair buffer the placed netlist (run area-1).
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-foreach gate $memory_gates {
+foreach gate [concat $memory_gates $held_cone_cells] {
   $gate setPlacementStatus PLACED
 }
 

@@ -134,6 +134,7 @@ set sync_first_stage {*sync*first*}  ;# never the last flop of a chain
 
 # PLACEMENT
 set place_density $core_utilization
+set held_port_cones {}               ;# {port depth ...}: logic held beside an input's pin through global placement
 
 # SPARE CELLS
 # A cluster's cells stand side by side in one row, in this order, with every input on the
@@ -235,6 +236,7 @@ set hold_margin 5                   ;# ps, flat timing at the top reads hold a f
 set eco_setup_margin 12             ;# ps
 set eco_hold_margin 5               ;# ps
 set eco_clock_slew 57               ;# ps at SS, clock pins, against the SDC's 60
+set eco_clock_split_reach inf       ;# um from its driver, beyond which a clock pin over eco_clock_slew gets its own buffer
 
 # SETTINGS OF AN ECO LAYOUT
 if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
