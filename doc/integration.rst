@@ -245,9 +245,11 @@ interface description. Software brings a VC up by writing static words 0, 1, 2 a
 VC in order, and retries a word 3 write that is answered ERROR.
 
 In modes 1 and 2 a cell refused for lack of a slot, or by the CLP1 threshold, closes its VC's
-open packet, which leaves short with the next sequence number. With ``timer`` 0 an open packet
-whose VC gets no further cell holds its slots until a commit closes it, so software should
-give each cell-mode VC a timer, or close idle VCs by a commit.
+open packet, which leaves short with the next sequence number. A packet or SDU with ``timer``
+0 keeps its slots while others are free. Once the buffer is out of slots the sweep closes it:
+a cell-mode packet leaves short, and an SDU is discarded and counted in ``EV_SDU_DISCARD``.
+Idle VCs therefore cannot hold the buffer for good, although cells can be refused until the
+sweeps reach them, within one sweep round (5.6 us without table accesses).
 
 Scan
 ----

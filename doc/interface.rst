@@ -106,8 +106,8 @@ The tunnel entry has ``S = 0`` and the PW entry ``S = 1``. The cell layouts, the
 word fields and the sequence rules are given in the specification, sections "Cell modes and
 packet formats" and "Control word".
 
-A cell-mode packet has ``n = 1`` to ``cell_count`` cells (fewer when the timer, a refused
-cell or a commit closes it), so N-to-one packets are 64 to 1,468 bytes and one-to-one
+A cell-mode packet has ``n = 1`` to ``cell_count`` cells (fewer when the timer, the sweep
+while the buffer is out of slots, a refused cell or a commit closes it), so N-to-one packets are 64 to 1,468 bytes and one-to-one
 packets 61 to 1,384 bytes. SDU packets are 13 to 9,220 bytes (``L`` from 1 to
 ``192 * 48 - 8 = 9,208``).
 
@@ -151,7 +151,7 @@ ignore writes.
      - ``ID``
      - [31:0]
      - RO
-     - 0x50570103
+     - 0x50570104
      - block identity and revision
    * - ``0x00004``
      - ``STATUS``
@@ -243,7 +243,9 @@ word    bits       field               meaning
 3       [26:24]    ``tc_clp1``         traffic class of a packet with a CLP cell
 3       [23:19]    ``cell_count``      cells a packet, 1 to 28
 3       [18:11]    ``sdu_max``         largest SDU in cells, 1 to 192
-3       [10:0]     ``timer``           concatenation or reassembly timer in ticks, 0 for none
+3       [10:0]     ``timer``           concatenation or reassembly timer in ticks, 0 for none: the
+                                       sweep then closes the packet or SDU only while the buffer is
+                                       out of slots
 ======  =========  ==================  ==============================================================
 
 A commit is checked against the ranges of the fields that its mode uses: ``cell_count`` (1 to
@@ -309,8 +311,9 @@ e      address      event                   counted for
                                             match its cells
 10     ``0x68``     ``EV_OVERSIZE``         each SDU that would exceed ``sdu_max`` cells
 11     ``0x6C``     ``EV_TIMEOUT``          each SDU closed by its timer
-12     ``0x70``     ``EV_SDU_DISCARD``      each SDU discarded for a refused cell, or by a commit while it
-                                            held cells
+12     ``0x70``     ``EV_SDU_DISCARD``      each SDU discarded for a refused cell, by a commit while it
+                                            held cells, or by the sweep while the buffer is out of slots
+                                            (``timer`` 0)
 =====  ===========  ======================  =================================================================
 
 A cell dropped because its SDU is already being discarded is not counted. Each discarded SDU
@@ -337,7 +340,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - One after the other. A waiting AHB access goes before the sweep.
    * - sweep visit and a cell on one VC
      - One after the other. A cell after a timeout close starts a new packet, and a sweep after a
-       count close finds no open packet.
+       count close finds no open packet. After a close by the sweep while the buffer is out of
+       slots, a cell starts a new packet in modes 1 and 2, and in mode 3 is dropped up to the
+       SDU's last cell.
    * - commit with a packet open
      - Closes the packet under the old configuration when a close field changes (mode, labels,
        TTLs, ``cell_count``, ``sdu_max``, or disabling the VC). Otherwise the word is written and
@@ -432,3 +437,9 @@ the engines has headroom above the input's peak rate, so a cell that waits for i
 longer costs the dispatch a cycle. Release 1.5 left an open packet with ``timer`` 0
 holding its slots after a refusal, so that the buffer could stay full for good, and its
 dispatch lost a cycle whenever a cell met an engine with no room.
+
+Revision 0x50570104 (release 1.7) differs from 0x50570103 (release 1.6) in two points. ``ID``
+reads 0x50570104, and a packet or SDU with ``timer`` 0 is closed by the sweep while the
+buffer is out of slots: a cell-mode packet is sent short, and an SDU is discarded and counted
+in ``EV_SDU_DISCARD``. Release 1.6 let idle VCs with ``timer`` 0 hold every slot, so that
+every cell of every VC was refused until a commit or a core reset.

@@ -117,12 +117,20 @@ Packets close as follows:
   ``now - deadline``, as a signed 12-bit value, is zero or more. ``deadline`` is set to
   ``now + timer`` at the packet's first cell. In cell modes the packet is sent. In SDU mode
   the SDU is discarded (``EV_TIMEOUT``).
+- Sweep while out of slots: a visit closes an open packet whose ``timer`` is 0 while the
+  buffer is out of slots, that is while no fresh slot is left, the free list is empty and an
+  engine holds no prefetched slot (``slots_out`` of the buffer manager, registered again in
+  each engine). In cell modes the packet is sent short. In SDU mode the SDU is discarded
+  (``EV_SDU_DISCARD``) and ``discarding`` is set, so its remaining cells are dropped up to its
+  last.
 
 The sweep acts only on open packets (``open`` set). A ``discarding`` SDU ends at its next
 last cell or at a commit.
 
-With ``timer`` 0 a cell-mode packet closes only at its count, at a refused cell or at a
-commit. One whose VC gets no further cell holds its slots until a commit closes it.
+With ``timer`` 0 a packet or SDU has no timer while slots are free: it closes at its count
+or last cell, at a refused cell or at a commit, and by the sweep only while the buffer is out
+of slots. No configuration or traffic can therefore hold every slot for good; cells may be
+refused until the sweeps reach the open packets, at most one round.
 
 The descriptor is pushed only after both rows of the last cell and its link have been
 granted, so the builder never reads a slot or a link before it is written.
@@ -163,8 +171,8 @@ and keeps the state. New traffic classes apply from the packet's close. The swee
 packet by the timer in force at its visit and the ``deadline`` set at its first cell. A
 packet opened under timer 0 therefore closes at the first visit after a timer is set (up to
 2048 ticks later if its signed 12-bit age has wrapped below zero), and an open packet whose
-timer is set to 0 waits for its count or last cell. A change from one non-zero timer to
-another applies from the next first cell.
+timer is set to 0 waits for its count or last cell, or for a visit while the buffer is out
+of slots. A change from one non-zero timer to another applies from the next first cell.
 
 A commit never changes ``seq``. Only the table clear after a core reset (``seq = 1``) and an
 AHB write of state word 3 change it outside of sending packets, so changing a live VC's cell
@@ -943,9 +951,9 @@ places each tie where global placement put it, with a spare tie of the other val
 (``spare_revision_b``) abutting it, and locks both. A change in the metal layers alone sets
 bit ``b`` by moving its net from the tie's output pin to the spare's. The map, reset and read
 value of ``ID`` are unchanged: the ties are constants from power-up, so every read of ``ID``
-that the control port serves returns the revision (0x50570103 in release 1.6, whose ties
-hold that value from the RTL with no bit moved to a spare). A read while the tables clear after a core
-reset gets an ERROR response, as before (review finding DR-4).
+that the control port serves returns the revision (0x50570104 in release 1.7, whose ties
+hold that value from the RTL with no bit moved to a spare). A read while the tables clear
+after a core reset gets an ERROR response, as before (review finding DR-4).
 
 Cost
 ~~~~
