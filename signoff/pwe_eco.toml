@@ -8,7 +8,7 @@ def = "build/pwe/eco/layout/final.def"
 gds = "build/pwe/eco/layout/final.gds"
 
 # RELEASE 1.4 HELD
-# Revision 0x50570103 is laid out again from its floorplan inside release 1.4's outline,
+# Revision 0x50570104 is laid out again from its floorplan inside release 1.4's outline,
 # with its ports and the south edge's pin shapes and order. The west edge's pins are placed
 # by the floorplan stage next to the logic that they meet, so they follow the new netlist.
 [frozen]
@@ -17,7 +17,7 @@ keep = ["ports", "pins", "pin_order", "outline"]
 except = ["ahb_*", "core_clk", "core_rst_n", "hclk", "hresetn", "scan_*"]
 reason = "the west edge's pins (AHB-Lite, clocks, resets and scan) are placed by the floorplan stage from the synthesized netlist, and the specification fixes the south edge alone, whose 396 pins keep their shapes and order"
 
-# GOALS OF RELEASE 1.6
+# GOALS OF RELEASE 1.7
 # Release 1.4's bars on area, power and setup slack, on the new layout.
 [[goal]]
 figure = "cell_area_um2"
