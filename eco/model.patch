@@ -1,5 +1,5 @@
 diff --git a/model/pwe_model.sv b/model/pwe_model.sv
-index 626af57..8c8d53c 100644
+index 626af57..cbb2f6d 100644
 --- a/model/pwe_model.sv
 +++ b/model/pwe_model.sv
 @@ -7,7 +7,7 @@ package pwe_model_pkg;
@@ -62,10 +62,18 @@ index 626af57..8c8d53c 100644
      endfunction
  
      // An open SDU that the bench has seen time out
-@@ -250,6 +261,31 @@ package pwe_model_pkg;
+@@ -250,6 +261,39 @@ package pwe_model_pkg;
        vcs[vc].clear_sdu();
      endfunction
  
++    // An open SDU without a timer that the bench has seen discarded by the sweep while out of
++    // slots: the rest of its cells up to its last are dropped
++    function void sdu_reclaimed(int vc);
++      count(EV_SDU_DISCARD);
++      vcs[vc].clear_sdu();
++      vcs[vc].discarding = 1;
++    endfunction
++
 +    // An open SDU that the bench has seen gone before its last cell: refused, or without a
 +    // timer discarded by the sweep while out of slots. The rest of its cells up to its last
 +    // are dropped.
@@ -94,7 +102,7 @@ index 626af57..8c8d53c 100644
      // INTAKE
      // Called for every beat taken from the cell bus
      function void beat(bit sop, logic [127:0] data, longint cycle);
-@@ -300,6 +336,15 @@ package pwe_model_pkg;
+@@ -300,6 +344,15 @@ package pwe_model_pkg;
            pwe_item item;
            if (clp1_refused(header[0])) begin
              count(EV_CLP1_DROP);
@@ -110,7 +118,7 @@ index 626af57..8c8d53c 100644
              return;
            end
            item = new();
-@@ -495,8 +540,7 @@ package pwe_model_pkg;
+@@ -495,8 +548,7 @@ package pwe_model_pkg;
        // Skip SDUs that lost a cell, where refusals are expected
        while (state.refusals && state.stream.size() > 1 && state.stream[0].kind == ITEM_SDU &&
               !same_bytes(seen, 12, state.stream[0].data)) begin
@@ -120,7 +128,7 @@ index 626af57..8c8d53c 100644
        end
        item = state.stream.pop_front();
        want = packet_head(item.cfg, item.clp, {1'b0, item.efci, item.clp, 1'b0}, item.data.size(),
-@@ -517,7 +561,8 @@ package pwe_model_pkg;
+@@ -517,7 +569,8 @@ package pwe_model_pkg;
        int per_cell;
        int cell_total;
        bit clp;
@@ -130,7 +138,7 @@ index 626af57..8c8d53c 100644
        state = vcs[vc];
        cfg = state.stream[0].cfg;
        per_cell = (cfg.mode == MODE_N_TO_ONE) ? BYTES_N_TO_ONE : BYTES_ONE_TO_ONE;
-@@ -535,20 +580,22 @@ package pwe_model_pkg;
+@@ -535,20 +588,22 @@ package pwe_model_pkg;
          end
          while (state.refusals && state.stream.size() > 1 && state.stream[0].kind == ITEM_CELL &&
                 !same_bytes(cell_bytes, 0, state.stream[0].data)) begin
@@ -158,7 +166,7 @@ index 626af57..8c8d53c 100644
          item = state.stream.pop_front();
          cfg = item.cfg;
        end else begin
-@@ -557,18 +604,35 @@ package pwe_model_pkg;
+@@ -557,18 +612,35 @@ package pwe_model_pkg;
        if (cell_total > cfg.cell_count) begin
          return $sformatf("VC %0d packet of %0d cells, cell count %0d", vc, cell_total, cfg.cell_count);
        end
@@ -200,7 +208,7 @@ index 626af57..8c8d53c 100644
        end
  
        // Cells after this packet start the next one
-@@ -653,23 +717,26 @@ package pwe_model_pkg;
+@@ -653,23 +725,26 @@ package pwe_model_pkg;
      endfunction
  
      // At idle, where refusals were expected: what is left of a one-cell-packet VC or an SDU VC
@@ -236,7 +244,7 @@ index 626af57..8c8d53c 100644
            end
            state.open_cells = 0;
            foreach (state.stream[index]) begin
-@@ -703,10 +770,14 @@ package pwe_model_pkg;
+@@ -703,10 +778,14 @@ package pwe_model_pkg;
        return text;
      endfunction
  
@@ -252,7 +260,7 @@ index 626af57..8c8d53c 100644
        text = "";
        want = counts;
        want[EV_NO_BUFFER] += refused_cells + refused_sdus;
-@@ -720,16 +791,23 @@ package pwe_model_pkg;
+@@ -720,16 +799,23 @@ package pwe_model_pkg;
                                    seen[event_index], want[event_index])};
          end
        end
