@@ -1,0 +1,118 @@
+Release-1.7: the runs of ECO 4 and release 1.7
+==============================================
+
+Release 1.7 is a new layout of revision 0x50570104: release 1.6's RTL with the sweep's close
+of packets and SDUs without a timer while the buffer is out of slots. The flow is release
+1.6's with two settings more for the new layout (runs layout-7 to layout-9).
+
+Bench runs on the change
+------------------------
+
+Each run below is ``make bench`` (the simulator, four states, seed 1, 4 threads) in a copy of
+the patched tree.
+
+idle-1
+  ECO 4's testbench and model on release 1.6's RTL. ``thresholds_timers,then=no_timer_fill``
+  fails with 10 errors. In both idle holder passes all 320 cells of the rounds are refused,
+  no packet leaves and ``FREE_SLOTS`` stays 0; the further round is refused whole (16 of 16).
+  ``commit_ranges`` fails on the ID (0x50570103 against 0x50570104). On ECO 4's RTL the same
+  bench passes all 12 runs: 0 of 320 cells of the rounds refused, 169 and 168 packets out in
+  the rounds, ``FREE_SLOTS`` 50 and 51 after them.
+
+idle-2
+  ``reclaim_engines``, in its first form with a cell-mode VC on each engine, on release
+  1.6's RTL: on every engine the VC without a timer is still open 26,750 cycles after a cell
+  was refused. On ECO 4's RTL each engine's VC closes 1,000 to 5,000 cycles after the
+  refusal. In its final form, with an SDU on each engine, each closes within 4,750 cycles,
+  and the run ends at 219,055 core cycles.
+
+engines2-1
+  A copy with ``ENGINES`` set to 2 in the RTL's top and the testbench package. Both runs
+  with the new checks pass: in the idle holder passes 4 of 80 cells of the rounds are
+  refused before a sweep reaches a holder, and 40 and 41 packets leave; in
+  ``reclaim_engines`` each engine's VC closes within 22,500 cycles. ``workload``,
+  ``random_order`` and ``first_packets`` fail on their rate at two engines (4.19 to 4.66
+  cycles a cell), which the bench holds for eight.
+
+mutant-copy-1
+  The two survivors of run mutants-eco4-1 in the control draw, made by hand in copies of the
+  RTL: ``cfg.timer == 0`` taken as 1 in engine 2's close, and as 0 in engine 1's. Each copy
+  fails ``sdu_lengths,then=reclaim_engines``: the first on early closes of packets with the
+  1,000-tick timer (``VC 388 packet of 25 cells closed at cycle 38902, timer allows
+  1498679``), the second on engine 1 (``VC 890 without a timer still open 26750 cycles after
+  a cell was refused``). Both still fail with the final form of the run.
+
+mutant-copy-2
+  Mutant 27 of seed 3 (run mutants-eco4-3), made by hand: engine 0's discard while out of
+  slots leaves ``discarding`` clear. The final form of ``reclaim_engines`` fails on it
+  (``VC 1148 not discarding the rest of its SDU``, and ``EV_SDU_DISCARD`` at 9 against 8).
+
+Mutant draws
+------------
+
+mutants-eco4-1
+  ``signoff run signoff/pwe_eco.toml --only mutants --seed N`` for seeds 1 and 2 on ECO 4's
+  RTL before ``reclaim_engines``, 4 cores each. Seed 1 catches 25 of 30 over all modules,
+  one short of the bar as on releases 1.0 and 1.6, with the same five survivors as the
+  testbench notes list for it, and 18 of 20 in control logic: number 96 (the reset value of
+  ``send_beat``) as before, and number 99, ``cfg.timer == 0`` stuck at 1 in engine 2's
+  close. Seed 2 passes, with a new control survivor, number 90, the same term stuck at 0 in
+  engine 1. Seed 0, in CI's function step at e0f1400, passes and leaves the two survivors
+  that the notes list.
+
+mutants-eco4-2
+  Seeds 1 and 2 again with ``reclaim_engines`` in its first form (commit 9732912). Mutants 99
+  and 90 are caught; every survivor is one that the notes list for its seed. Seed 1 catches
+  25 of 30 and 19 of 20, seed 2 passes.
+
+mutants-eco4-3
+  Seeds 3 and 4 on that bench (commit 9cbf02b). Seed 3 passes but leaves a new survivor,
+  number 27: ``mode_sdu & sweep_close`` stuck at 0 in engine 0's ``dec_keep_discarding``
+  (run mutant-copy-2). Seed 4 passes with the survivors that the notes list for it, under
+  new numbers. A release run started on 9cbf02b was stopped in its first sign-off when this
+  draw showed the survivor.
+
+mutants-eco4-4
+  Seeds 1 to 4 on the final testbench (commit 28baddb), two at a time on 4 cores each, 9 to
+  11 minutes a draw. Mutant 27 of seed 3 is caught, and every survivor is a row of the
+  testbench notes' table: seed 1 catches 25 of 30 and 19 of 20 (one short over all modules),
+  seed 2 28 and 19, seed 3 29 and 19, seed 4 26 and 18.
+
+Layouts
+-------
+
+layout-7
+  ECO 4's netlist (93,452 cells) with release 1.6's flow and settings. The routing stage
+  stopped: setup at -72.6 ps on global routes after its repair, below the -50 ps from which
+  detailed routing starts. The worst path ran from ``pkt_ready`` to the skid register's
+  clock gate in the packer. The placer had put the gate's enable logic (a NOR2 and an AND2)
+  110 um north of the pin, beside the packer, whose other inputs there had 209 and 166 ps to
+  spare; the path went north and back, 290 um of wire for a span of 159 um, with six
+  buffers: 194 ps from the pin to the gate against 98 ps in release 1.6's layout. The tree
+  stage had judged the miss out of reach (-91 ps after its repair) and taken fewer steps.
+  The placement stage had ended at -60 ps on the bus gate, with ideal clocks.
+
+price-1
+  As layout-7 with the repairs' price of area raised for the new layout. It moved global
+  placement too, and the placement stage ended at -120.8 ps on the skid gate; stopped at the
+  tree stage.
+
+layout-8
+  As layout-7 with the logic that ``pkt_ready`` feeds, three cells deep (25 cells), held
+  beside its pin through global placement. The placement stage ended at -38.5 ps on a
+  crossbar data gate, the tree stage at +10.9 ps with no end failing, and routing at +11.1
+  ps setup and +7.5 ps hold. The ECO stage then stopped: one clock pin, a copy of engine
+  6's read gate 60 um from its leaf buffer, read 63.5 ps at SS, and 60.7 ps once that
+  buffer had the largest size, over the 60 ps limit.
+
+ndr-1, ndr-2
+  layout-8's ECO stage with the tree's wide routing rule given to the two leaf nets over
+  57 ps, without and then with their driver pins taken off and back on. The router kept the
+  nets' wires, and the stage ended as layout-8's.
+
+layout-9
+  layout-8 with the ECO stage giving each clock pin over 57 ps that lies more than 40 um
+  from its driver a tree buffer of its own, halfway along. Two pins were split (engine 6's
+  write-back gate, 88 um away, and the read gate copy), and the stage ended at +12.7 ps
+  setup, +7.7 ps hold and no slew or capacitance fault. Release 1.4's layout, rebuilt with
+  these scripts, is byte for byte as before (final DEF 522b94fd...).
