@@ -147,3 +147,17 @@ layout-6,84af5e3,final,,,,,0,,,"Release 1.4's RTL (rtl/ back at the locked files
 frozen-1,84af5e3,sign-off,,,,,,,,"signoff run signoff/pwe_eco.toml --only lock,design,bench,frozen with keep = ports, pins, pin_order, outline: lock, design and bench pass, frozen FAIL on 98 pin shapes and 101 pin order changes, every one on the west edge (AHB-Lite, clocks, resets, scan); the 396 south pins are unchanged. Run on the working tree that became 84af5e3, before its frozen table's except."
 frozen-2,84af5e3,sign-off,,,,,,,,"signoff run signoff/pwe_eco.toml --only frozen with the west edge's ports excepted by name and a reason: 5 of 5, the except allowing 98 pin and 101 order changes. Run on the working tree that became 84af5e3."
 ci-26,ad701e5,CI,,,,,,,,"bash .ci/run from a clean clone of the last reviewed commit with the locked files beside it, an empty home folder and a bare environment (PATH, FLOW_HOME, PYTHON_EXE): 12 of 12 steps in 22 minutes, lock passing in both configurations; final DEFs 522b94fd... (release 1.4) and 6974aafa... (release 1.6)."
+idle-1,e0f1400,bench,,,,,,,,"ECO 4's testbench and model on release 1.6's RTL (make bench, simulator, 4 threads): thresholds_timers,then=no_timer_fill fails with 10 errors (both idle holder passes: 320 of 320 cells of the rounds refused, no packet, FREE_SLOTS 0) and commit_ranges on the ID. ECO 4's RTL passes 12 of 12. runs/release-1.7.rst."
+idle-2,9732912,bench,,,,,,,,"reclaim_engines on release 1.6's RTL: every engine's VC without a timer still open 26,750 cycles after a refusal. On ECO 4's RTL each closes within 5,000 cycles. runs/release-1.7.rst."
+engines2-1,28baddb,bench,,,,,,,,"A copy at ENGINES 2 (RTL top and testbench package): the runs with the idle holder passes and reclaim_engines pass (4 of 80 cells of the rounds refused before a sweep reached a holder); workload, random_order and first_packets fail on their rate (4.19 to 4.66 cycles a cell), which the bench holds for eight engines."
+mutants-eco4-1,e0f1400,mutants,,,,,,,,"signoff run signoff/pwe_eco.toml --only mutants, seeds 1 and 2 on ECO 4's RTL, 4 cores each: seed 1 25 of 30 and 18 of 20 with new control survivor 99 (cfg.timer == 0 stuck at 1 in engine 2's close); seed 2 passes with new control survivor 90 (stuck at 0 in engine 1's). Seed 0 (CI function step) passes with the listed survivors."
+mutant-copy-1,9732912,bench,,,,,,,,"Mutants 99 of seed 1 and 90 of seed 2 made by hand in copies of the RTL: both fail sdu_lengths,then=reclaim_engines (early closes of timed packets; engine 1's VC still open)."
+mutants-eco4-2,9732912,mutants,,,,,,,,"Seeds 1 and 2 with reclaim_engines: mutants 99 and 90 caught; seed 1 25 of 30 and 19 of 20, seed 2 passes, every survivor listed."
+mutants-eco4-3,9cbf02b,mutants,,,,,,,,"Seeds 3 and 4: seed 3 passes with a new survivor, 27 (engine 0's discard out of slots keeps discarding clear); seed 4 passes with the listed survivors. A release run started on 9cbf02b was stopped."
+mutant-copy-2,28baddb,bench,,,,,,,,"Mutant 27 of seed 3 made by hand: reclaim_engines with an SDU on each engine fails (not discarding; EV_SDU_DISCARD 9 against 8)."
+mutants-eco4-4,28baddb,mutants,,,,,,,,"Seeds 1 to 4 on the final testbench, 4 cores each: 25/19 (seed 1, one short over all modules), 28/19, 29/19, 26/18; mutant 27 of seed 3 caught; every survivor a row of the testbench notes' table."
+layout-7,e0f1400,route,-72.6,,,,,,93452,"ECO 4's netlist with release 1.6's settings: the routing stage stopped (setup -72.6 ps on global routes, under -50). pkt_ready's enable logic for the packer's skid and bus gates stood 110 um north of the pin; 194 ps from pin to gate against 98 ps in release 1.6. runs/release-1.7.rst."
+price-1,e0f1400,placement,-120.8,,,,,,,"layout-7 with the repairs' area price raised: global placement moved too, placement ended at -120.8 ps; stopped at the tree stage."
+layout-8,a9fee03,route,11.1,0.0,7.5,,,,,"pkt_ready's logic three cells deep (25 cells) held beside its pin through global placement: tree stage +10.9 ps, routing +11.1 ps setup and +7.5 ps hold; the ECO stage stopped on one clock pin at 60.7 ps at SS after its leaf buffer took the largest size. Run on the working tree that became a9fee03."
+ndr-1,a9fee03,ECO,,,,,,,,"layout-8's ECO stage with the tree's wide rule on the two leaf nets over 57 ps (ndr-2: with their driver pins taken off and on): wires kept, same result."
+layout-9,a9fee03,ECO,12.7,0.0,7.7,,,,,"layout-8 with the ECO stage's tree buffer for a clock pin over 57 ps more than 40 um from its driver: two pins split, no slew or capacitance fault. Release 1.4's layout rebuilt with these scripts: final DEF 522b94fd..., unchanged."
