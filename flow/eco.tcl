@@ -112,17 +112,38 @@ proc clock_resizes {} {
 # back by the wire more than by the driver: on a 60 um branch the next larger size took
 # 63.5 ps at SS to 60.7 ps (run layout-8). Such a pin gets a tree buffer of its own, halfway
 # along, and the driver keeps its size unless its nearer pins need more.
+# Where the driver is a tree buffer, the new buffer is fed from that buffer's input net, so
+# that it stands in the driver's level of the tree and not one below it. Fed from the pin's
+# own net, it put the two clock gates that it served, and the registers behind them, up to
+# 27 ps after the rest of the tree at SS (the registers' spread 57.6 ps against 30.2 ps),
+# which widened the core clock's insertion range in the timing views by as much and took
+# pkt_ready's setup at SS and the packet bus outputs' hold at FF over the hand-off views'
+# budgets (runs release-1.7 and layout-10).
 set dbu [$block getDbUnitsPerMicron]
 proc clock_split {pin} {
   set net [get_nets -of_objects $pin]
   set driver [[$::block findNet [get_name $net]] getFirstOutput]
-  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
   lassign [[$::block findInst [get_name [get_property $pin instance]]] getLocation] x y
   set location [list [expr {($driver_x + $x) / 2.0 / $::dbu}] [expr {($driver_y + $y) / 2.0 / $::dbu}]]
   set buffer [insert_buffer -buffer_cell [lindex $::clock_buffers 0] -load_pins $pin -location $location \
     -buffer_name clock_split -net_name clock_split]
-  puts [format "%s: driven by a new %s at %.1f %.1f" [get_full_name $pin] [lindex $::clock_buffers 0] {*}$location]
-  return [$::block findInst [get_name $buffer]]
+  set inst [$::block findInst [get_name $buffer]]
+  set feed [get_name $net]
+  set tree_buffers [concat $::clock_buffers [list $::clock_root_buffer]]
+  if {[lsearch -exact $tree_buffers [[$driver_inst getMaster] getName]] >= 0} {
+    set upper [[$driver_inst findITerm A] getNet]
+    if {$upper ne "NULL"} {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $upper
+      set feed [$upper getName]
+    }
+  }
+  puts [format "%s: driven by a new %s at %.1f %.1f, fed from %s" [get_full_name $pin] \
+    [lindex $::clock_buffers 0] {*}$location $feed]
+  return $inst
 }
 
 set before [violations]
