@@ -3,7 +3,8 @@ Release-1.7: the runs of ECO 4 and release 1.7
 
 Release 1.7 is a new layout of revision 0x50570104: release 1.6's RTL with the sweep's close
 of packets and SDUs without a timer while the buffer is out of slots. The flow is release
-1.6's with two settings more for the new layout (runs layout-7 to layout-9).
+1.6's with two settings more for the new layout (runs layout-7 to layout-9) and an ECO stage
+that feeds a split clock pin's buffer from one tree level up (run layout-10).
 
 Bench runs on the change
 ------------------------
@@ -116,3 +117,100 @@ layout-9
   write-back gate, 88 um away, and the read gate copy), and the stage ended at +12.7 ps
   setup, +7.7 ps hold and no slew or capacitance fault. Release 1.4's layout, rebuilt with
   these scripts, is byte for byte as before (final DEF 522b94fd...).
+
+layout-10
+  Run release-1.7's routed database (commit 28baddb) with the ECO stage of commit dc7dbd8,
+  which feeds a split pin's new buffer from the leaf buffer's input net: engine 6's state
+  word gate from ``clknet_leaf_1_core_clk`` and the read gate copy from
+  ``clknet_leaf_9_core_clk``. The registers' insertion at SS is 411.6 / 425.0 / 441.9 ps
+  (min, mean, max), a spread of 30.2 ps against 57.6 ps, with the worst tree pin at 54.2
+  ps. The stage ends at +15.1 ps setup and +7.7 ps hold, with no slew or capacitance fault.
+  ``make handoff check_handoff`` on it: every budget is met at SS and TT (least 29.5 ps,
+  ``pkt_ready`` setup at SS) and at FF but one, ``pkt_ready``'s hold, 2.6 ps over as in run
+  release-1.7; the packet bus outputs' least hold margin at FF is 18.1 ps. The checks
+  against a sign-off run failed, as expected, since the last sign-off run was of layout-9.
+  Final DEF a4d42f9f....
+
+layout-11
+  layout-10 with an ECO stage that repaired ``pkt_ready``'s hold with its minimum input
+  delay lowered by a margin for the repair alone. A margin of 14 ps inserted 263 hold
+  buffers and took the eight failing ends of the packer to at least 19 ps in the stage's
+  terms, but the fast view's excess only from 2.6 to 1.1 ps; a margin of 18 ps left the
+  packer's ``pkt_sop`` at -5.1 ps, which the repair could not mend, and inserted 259 buffers
+  elsewhere. The ends that bind the view are the packer's ``pkt_empty`` and ``pkt_sop``
+  registers (least hold from the pin in a session on the views' constraints), and the same
+  registers' paths from the pin are among its setup-critical ones: sign-off's worst setup at
+  TT is ``pkt_ready`` to ``pkt_eop``. The change was not kept.
+
+Release runs
+------------
+
+release-1.7
+  ``make signoff ECO_SIGNOFF_FLAGS=--record`` and then ``make handoff check_handoff`` from a
+  clean clone of 28baddb, with the locked files beside it and ``build/`` on a new empty
+  folder, 2 h 11 min and 18 min. Release 1.4: **SIGNOFF OPEN** on its listed area goal, own
+  checks pass, final DEF 522b94fd... as before. Release 1.7 (layout-9, final DEF
+  442042fb...): **SIGNOFF OPEN** on its listed area and power goals (20,511 um2 and 139.2 mW),
+  with frozen 5 of 5, lock 2 of 2, setup +16.9 ps at SS and hold +7.6 ps at FF; mutants 29
+  of 30 and 19 of 20 (seed 0). Its own checks failed on the layout cells row only: 3,371
+  hold buffers meet the bar of 4,000, and the pending row written for release 1.6's 4,037
+  still stood (removed in bca3472). ``make check_handoff`` failed on three budgets of the
+  views: ``pkt_ready``'s setup at SS, 1.0 ps over, its hold at FF, 2.6 ps over, and the
+  hold of packet bus outputs at FF, up to 5.6 ps over (the log names the first ten misses).
+  The top of the core clock's insertion range in the views, 467.0 ps at SS against 436.5 ps
+  in layout-10, came from the ECO stage's two split clock pins.
+
+release-1.7-2
+  ``make signoff ECO_SIGNOFF_FLAGS=--record`` and then ``make handoff check_handoff`` from a
+  clean clone of the release commit bca3472, with the locked files beside it and ``build/``
+  on a new empty folder, 2 h 15 min and 20 min. Release 1.4: **SIGNOFF OPEN** on its listed
+  area goal, own checks pass, final DEF 522b94fd... as before. Release 1.7: final DEF
+  a4d42f9f..., the layout of run layout-10, **SIGNOFF OPEN** on its listed area and power
+  goals, and its own checks pass (3,245 hold buffers and 23,954 buffers and inverters against
+  bars of 4,000 and 25,000). Sign-off's setup slack is +24.1 ps at SS and its hold slack
+  +20.8, +12.2 and +7.6 ps at SS, TT and FF; 119,922 cells, 20,504 um2, 139.2 mW, with the
+  clock tree buffers at 14.9 mW against 13.0 in release 1.6. ``make check_handoff`` fails on
+  one arc, the input hold of ``pkt_ready`` in the fast view. The figures of
+  ``runs/signoff.csv`` come from this run.
+
+  Sign-off of release 1.7, from the run's log::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 217 s
+    PASS  frozen       5 of 5 items passed, 443 s
+    PASS  lvs          7 of 7 items passed, 746 s
+    PASS  electrical   13 of 13 items passed, 796 s
+    PASS  slack        36 of 36 items passed, 807 s
+    PASS  power        4 of 4 items passed, 1614 s
+    PASS  ir           2 of 2 items passed, 2275 s
+    PASS  gatesim      24 of 24 items passed, 2857 s
+    PASS  routing      6 of 6 items passed, 3046 s
+    PASS  mutants      2 of 2 items passed, 3136 s
+    PASS  drc          3 of 3 items passed, 3741 s
+    OPEN  goals        3 of 5 items passed, 0 s
+            fail cell_area_um2: 20504 (at most 20000) [open: ...]
+            fail power_mw: 139.19 (at most 137.2) [open: ...]
+    SIGNOFF OPEN pwe_eco (not signed off): 28 passed; open: goals; not applicable: antenna,
+      rebuilt, levels, faults, record
+
+  ``make check_handoff``, the budget lines of the three views::
+
+    PASS pwe_slow_budgets: 1051 arcs judged, least margins: setup 29.5 ps (pkt_ready setup),
+      hold 13.4 ps (pkt_ready hold), clock_to_out 38.8 ps (cell_ready clock_to_out),
+      output_hold 75.1 ps (pkt_data[142] output_hold), ...; over:
+    PASS pwe_typical_budgets: 1051 arcs judged, least margins: setup 111.3 ps (pkt_ready
+      setup), hold 4.6 ps (pkt_ready hold), ...; over:
+    FAIL pwe_fast_budgets: 1051 arcs judged, least margins: setup 151.5 ps (pkt_ready setup),
+      hold -2.6 ps (pkt_ready hold), clock_to_out 177.3 ps (cell_ready clock_to_out),
+      output_hold 18.1 ps (pkt_data[123] output_hold), ...; over: {pkt_ready hold 2.6 ps over}
+    PASS handoff_sdc_func: pwe_func.sdc alone gives the sign-off slack within 1.0 ps, ...
+    PASS handoff_sdc_shift: pwe_shift.sdc alone gives the sign-off slack within 1.0 ps, ...
+
+  The excerpts are cut at "..." and folded; the reason texts of the two goals are those of
+  the pending list at bca3472, which named release 1.6's figures and were brought to this
+  run's afterwards.
+
+ci-28
+  ``bash .ci/run`` from a clean clone of bca3472 with the locked files beside it, an empty
+  home folder and a bare environment: 12 of 12 steps in 27 minutes, lock passing in both
+  configurations; final DEFs 522b94fd... (release 1.4) and a4d42f9f... (release 1.7).

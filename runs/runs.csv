@@ -161,3 +161,9 @@ price-1,e0f1400,placement,-120.8,,,,,,,"layout-7 with the repairs' area price ra
 layout-8,a9fee03,route,11.1,0.0,7.5,,,,,"pkt_ready's logic three cells deep (25 cells) held beside its pin through global placement: tree stage +10.9 ps, routing +11.1 ps setup and +7.5 ps hold; the ECO stage stopped on one clock pin at 60.7 ps at SS after its leaf buffer took the largest size. Run on the working tree that became a9fee03."
 ndr-1,a9fee03,ECO,,,,,,,,"layout-8's ECO stage with the tree's wide rule on the two leaf nets over 57 ps (ndr-2: with their driver pins taken off and on): wires kept, same result."
 layout-9,a9fee03,ECO,12.7,0.0,7.7,,,,,"layout-8 with the ECO stage's tree buffer for a clock pin over 57 ps more than 40 um from its driver: two pins split, no slew or capacitance fault. Release 1.4's layout rebuilt with these scripts: final DEF 522b94fd..., unchanged."
+ci-27,6eb038a,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment: 12 of 12 steps in 28 minutes, lock passing in both configurations; final DEFs 522b94fd... (release 1.4) and 442042fb... (release 1.7, layout-9)."
+release-1.7,28baddb,sign-off,16.9,,7.6,,0,20511,120048,"make signoff ECO_SIGNOFF_FLAGS=--record and make handoff check_handoff from a clean clone with the locked files beside it: SIGNOFF OPEN on release 1.4 (area goal) and release 1.7 (area 20,511 um2 and power 139.2 mW goals), frozen 5 of 5. Own checks on release 1.7 failed on the stale hold buffer row (3,371 meet the bar); check_handoff failed on pkt_ready setup at SS (1.0 ps over), its hold at FF (2.6) and packet bus output hold at FF (up to 5.6). runs/release-1.7.rst."
+layout-10,dc7dbd8,ECO,15.1,0.0,7.7,,,,,"release-1.7's routed database with the split clock pins' buffers fed from the leaf buffers' input nets: register spread at SS 30.2 ps against 57.6; check_handoff meets every budget but pkt_ready's hold at FF (2.6 ps over). Final DEF a4d42f9f...."
+layout-11,dc7dbd8,ECO,,,,,,,,"On a working tree of dc7dbd8: layout-10 with pkt_ready's hold repaired 14 ps (263 hold buffers; fast view 1.1 ps over) and 18 ps (pkt_sop not mended, 259 buffers) past the constraints at the ECO stage; not kept."
+release-1.7-2,bca3472,sign-off,24.1,,7.6,,0,20504,119922,"Release commit, clean clone with the locked files beside it: make signoff ECO_SIGNOFF_FLAGS=--record (2 h 15 min) rebuilt release 1.4 byte for byte (SIGNOFF OPEN, area goal) and release 1.7 as layout-10 (final DEF a4d42f9f...): SIGNOFF OPEN on area 20,504 um2 and power 139.2 mW, own checks pass (3,245 hold buffers); make check_handoff fails on pkt_ready's input hold at FF only (2.6 ps over). runs/release-1.7.rst."
+ci-28,bca3472,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment: 12 of 12 steps in 27 minutes, lock passing in both configurations; final DEFs 522b94fd... and a4d42f9f...."

@@ -15,16 +15,16 @@ pwe,timed_endpoints,136072
 pwe,wire_length_um,2.42848e+06
 pwe_eco,bench_cycles_per_cell,4
 pwe_eco,bench_four_engine_cycles_per_cell,4
-pwe_eco,cell_area_um2,20479
+pwe_eco,cell_area_um2,20504
 pwe_eco,core_area_um2,162317
 pwe_eco,die_area_um2,165939
 pwe_eco,excepted_endpoints,354
 pwe_eco,exceptions,12
-pwe_eco,hold_slack_ns,0.007131
+pwe_eco,hold_slack_ns,0.007612
 pwe_eco,max_delays_ns,28.612
 pwe_eco,period_ns,0.678
-pwe_eco,power_mw,137.898
-pwe_eco,setup_slack_ns,0.025058
-pwe_eco,synth_cells,93084
-pwe_eco,timed_endpoints,134726
-pwe_eco,wire_length_um,2.4317e+06
+pwe_eco,power_mw,139.192
+pwe_eco,setup_slack_ns,0.024103
+pwe_eco,synth_cells,93416
+pwe_eco,timed_endpoints,134882
+pwe_eco,wire_length_um,2.42149e+06
