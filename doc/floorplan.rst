@@ -9,7 +9,7 @@ the specification, section "Area and outline".
 
 .. image:: images/pwe_placed.png
 
-The picture is the placed layout of release 1.6 (run release-1.6), without the supply
+The picture is the placed layout of release 1.7 (run release-1.7-2), without the supply
 straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
 
 Regions
@@ -69,40 +69,39 @@ pair and row gates and the builder data gate, with the copies that the clock tre
 The request registers' loop through ``rd_accept`` and the gate enables that they reach are
 timed once for all banks.
 
-The locations and slacks below come from run release-1.6, and each slack is the worst of the
+The locations and slacks below come from run release-1.7-2, and each slack is the worst of the
 bank's stages.
 
-.. table:: Bank placement and estimated read slack, run release-1.6 (commit 6322898)
+.. table:: Bank placement and estimated read slack, run release-1.7-2 (commit bca3472)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
-   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           47.6
-   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           58.7
-   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           54.9
-   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           55.0
-   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           59.0
-   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           58.3
-   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           58.6
-   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           58.0
-   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           78.2
-   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           76.9
-   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           46.8
-   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           56.2
-   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           66.1
-   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           69.1
-   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           65.0
-   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           62.4
+   ``g_bank[0].u_bank.u_sram.u_macro``   west  0    inner  near  164.016, 126.240  R0           40.0
+   ``g_bank[1].u_bank.u_sram.u_macro``   west  0    inner  far   110.736, 126.240  MY           48.8
+   ``g_bank[2].u_bank.u_sram.u_macro``   west  0    outer  near  57.456, 126.240   R0           46.9
+   ``g_bank[3].u_bank.u_sram.u_macro``   west  0    outer  far   4.176, 126.240    MY           50.1
+   ``g_bank[4].u_bank.u_sram.u_macro``   west  1    inner  near  164.016, 225.264  R0           43.0
+   ``g_bank[5].u_bank.u_sram.u_macro``   west  1    inner  far   110.736, 225.264  MY           49.2
+   ``g_bank[6].u_bank.u_sram.u_macro``   west  1    outer  near  57.456, 225.264   R0           48.7
+   ``g_bank[7].u_bank.u_sram.u_macro``   west  1    outer  far   4.176, 225.264    MY           49.6
+   ``g_bank[8].u_bank.u_sram.u_macro``   east  0    inner  near  332.064, 126.240  MY           50.2
+   ``g_bank[9].u_bank.u_sram.u_macro``   east  0    inner  far   385.344, 126.240  R0           50.3
+   ``g_bank[10].u_bank.u_sram.u_macro``  east  0    outer  near  438.624, 126.240  MY           34.6
+   ``g_bank[11].u_bank.u_sram.u_macro``  east  0    outer  far   491.904, 126.240  R0           51.8
+   ``g_bank[12].u_bank.u_sram.u_macro``  east  1    inner  near  332.064, 225.264  MY           46.9
+   ``g_bank[13].u_bank.u_sram.u_macro``  east  1    inner  far   385.344, 225.264  R0           37.7
+   ``g_bank[14].u_bank.u_sram.u_macro``  east  1    outer  near  438.624, 225.264  MY           52.0
+   ``g_bank[15].u_bank.u_sram.u_macro``  east  1    outer  far   491.904, 225.264  R0           41.2
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
 
 In that run every bank meets the read latency of five cycles. The tightest stage of every
-bank but bank 8 is the request, from the builder's ``rd_bank`` and ``rd_row`` through the bank
-compare and ``rd_accept`` into the bank command registers: 46.8 ps at bank 10 and 47.6 ps at
-bank 0. Bank 8's is the pair register into the row register (78.2 ps). The request registers
-meet their own loop by 141.1 ps and the gate enables they reach, the write crossbar's half
-data gates and the builder's landing gates, by 45.6 ps. The stages that the check timed
-before release 1.6 (command, memory, pair and row) have 78.2 ps or more. These slacks are
-estimates, since the memories are timed on the kit's typical view (specification, section
+bank is the request, from the builder's ``rd_bank`` and ``rd_row`` through the bank compare
+and ``rd_accept`` into the bank command registers: 34.6 ps at bank 10 and 37.7 ps at bank 13.
+The request registers meet their own loop by 79.7 ps and the gate enables they reach, the
+write crossbar's half data gates and the builder's landing gates, by 34.6 ps. The stages
+that the check timed before release 1.6 (command, memory, pair and row) have 68.6 ps or more.
+These slacks are estimates, since the memories are timed on the kit's typical view (specification, section
 "Memory views").
 
 Pins

@@ -7,10 +7,9 @@ outline was fixed at RTL freeze and has not changed since. The cell bus and pack
 are on the south edge, and the AHB-Lite port, the clocks, the resets and the scan ports on
 the west edge. The north and east edges have no pins.
 
-These notes are for release 1.6 of revision 0x50570103, a new layout of release 1.4's RTL
-with ECO 3's patches (``doc/eco.rst``, "ECO 3"). Its figures come from run release-1.6
-(commit 6322898), whose layout runs release-1.6-2 and release-1.6-3 rebuilt byte for byte.
-The hand-off views hold that layout.
+These notes are for release 1.7 of revision 0x50570104, a new layout of release 1.4's RTL
+with ECO 4's patches (``doc/eco.rst``, "ECO 4"). Its figures come from run release-1.7-2
+(commit bca3472). The hand-off views hold that layout.
 
 Clocks
 ------
@@ -28,30 +27,31 @@ the chip's clock at the pins must be balanced against that insertion delay, whic
 views give for each clock.
 
 The table gives the insertion delay from the clock pin to the register clock pins, in ps,
-from the clock reports of run release-1.6 (``scripts/clock_report.tcl``, functional mode;
+from the clock reports of run release-1.7-2 (``scripts/clock_report.tcl``, functional mode;
 the shift mode gives the same figures). The spread is the latest register less the earliest. The
 corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ======  ============  =====================  ======  ==========================
 corner  clock         min / mean / max       spread  worst slew at a tree pin
 ======  ============  =====================  ======  ==========================
-SS      ``core_clk``  373.9 / 389.1 / 408.2  34.3    54.1
-SS      ``hclk``      123.7 / 125.4 / 130.0  6.3     39.3
-TT      ``core_clk``  294.1 / 304.8 / 318.6  24.5    46.0
-TT      ``hclk``      93.0 / 94.2 / 97.2     4.2     30.7
-FF      ``core_clk``  249.9 / 261.1 / 274.6  24.8    44.7
-FF      ``hclk``      77.2 / 78.1 / 80.2     3.0     26.8
+SS      ``core_clk``  411.6 / 425.0 / 441.9  30.2    54.2
+SS      ``hclk``      192.2 / 194.1 / 196.9  4.7     35.4
+TT      ``core_clk``  322.4 / 334.8 / 350.9  28.5    47.2
+TT      ``hclk``      150.0 / 151.2 / 152.2  2.2     26.8
+FF      ``core_clk``  273.4 / 287.6 / 303.5  30.1    45.5
+FF      ``hclk``      127.5 / 129.3 / 131.0  3.4     26.2
 ======  ============  =====================  ======  ==========================
 
-The core clock's mean insertion delay at SS is 389.1 ps, against 432.8 ps in release 1.4 and
-380.2 ps in release 1.2, and the memories' clock pins stand at 347.8 to 395.7 ps. Each
+The core clock's mean insertion delay at SS is 425.0 ps, against 389.1 ps in release 1.6,
+432.8 ps in release 1.4 and 380.2 ps in release 1.2, and the memories' clock pins stand at
+371.2 to 427.1 ps. Each
 memory is clocked through a clock gate of its own beside its clock pin, followed by a buffer.
 The two context memories' gates of each engine share a buffer fed three tree levels above
 their leaves, so those memories are clocked ahead of the registers around them, and each of
-the 16 gates has buffers ahead of it that keep its memory's lead within the views' budgets
-(section "Timing views against sign-off"). Clock
+the 16 gates has buffers ahead of it that cap its memory's lead, which sets the views'
+shortest clock tree path (section "Timing views against sign-off"). Clock
 gates stand up to about 230 ps earlier in the tree than their registers at SS (the clock
-report's worst setup skew, 232.0 ps, into engine 0's descriptor gate). The block's timing
+report's worst setup skew, 218.8 ps, into engine 7's state word gate). The block's timing
 covers this, and it asks nothing of the chip beyond balancing its clock against the longer
 insertion delay.
 
@@ -88,8 +88,9 @@ edge carries the AHB-Lite port, ``core_clk``, ``hclk``, ``core_rst_n``, ``hreset
 ``scan_en``, ``scan_in[17:0]`` and ``scan_out[17:0]`` on M4 and M6, 140 pins in all. The
 floorplan note gives the pin pitch and the place of each scan port. The floorplan stage
 places the west edge's pins next to the logic that they meet, so they follow the netlist:
-98 of them lie elsewhere in release 1.6 than in releases 1.4 and 1.5, and a chip routed to
-the older abstract must route them again. The south edge is unchanged.
+98 of them lie elsewhere in release 1.7 than in releases 1.4 and 1.5, and 97 elsewhere than
+in release 1.6, so a chip routed to an older abstract must route them again. The south edge
+is unchanged.
 
 Port budgets against the mean clock arrival:
 
@@ -152,8 +153,8 @@ register, and the flop is in no scan chain. Every spare's name starts with
 (``spare_revision_b``, two digits) abutting it. A change sets bit ``b`` by moving the bit's
 net from the tie that drives it to the other.
 
-Release 1.6 is a new layout, so every mask is new and every spare is free. A later change in
-the metal layers starts from release 1.6's routed database.
+Release 1.7 is a new layout, so every mask is new and every spare is free. A later change in
+the metal layers starts from release 1.7's routed database.
 
 Power
 -----
@@ -174,19 +175,20 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off power analysis (run release-1.6) gives the block an estimated 137.9 mW at TT on
-the workload run, estimated on the kit's memory views (specification, section "Memory
+The sign-off power analysis (run release-1.7-2) gives the block an estimated 139.2 mW at TT
+on the workload run, estimated on the kit's memory views (specification, section "Memory
 views"). Of it, 81.0 mW is the specification's figure for the memories, 3.0 mW for each
 ``256x256`` and ``2048x39`` memory and 1.5 mW for each ``256x128`` and ``256x64`` memory,
 which does not depend on activity. The memories' Liberty views draw 15.9 mW, of which 4.6 mW
-is leakage, and the standard cells 41.0 mW, the spare cells 0.02 mW of it. On the workload
-run, whose cells go to VCs drawn at random, the memories are clocked in 7.65% of the cycles,
-exactly their accesses, since each memory's clock is gated by its access enable. The kit's
-memory views charge a full clock edge whether or not a memory is enabled, so a workload that
-accesses the memories more often, or the real memories' own figures, can move the memories'
-share well away from these. Each memory clocked in every cycle would add 3.97 mW on these
-views. Release 1.4's 132.6 mW came from a workload run with cells in turn over the engines
-and the memories clocked in 6.6% of the cycles.
+is leakage, and the standard cells 42.3 mW, the spare cells 0.02 mW of it, and the clock tree
+buffers 14.9 mW (13.0 mW in release 1.6). On the workload run, whose cells go to VCs drawn
+at random, the memories are clocked in 7.65% of the cycles, exactly their accesses, since
+each memory's clock is gated by its access enable. The kit's memory views charge a full clock
+edge whether or not a memory is enabled, so a workload that accesses the memories more often,
+or the real memories' own figures, can move the memories' share well away from these. Each
+memory clocked in every cycle would add 3.97 mW on these views. Release 1.6's layout drew
+137.9 mW on the same workload run, and release 1.4's 132.6 mW on one with cells in turn over
+the engines and the memories clocked in 6.6% of the cycles.
 
 The sign-off drop analysis takes the instance power of that analysis, so its figures are
 estimates as well.
@@ -194,8 +196,8 @@ estimates as well.
 ======  ===========  =================  ==================
 rail    static drop  worst drop (mV)    limit
 ======  ===========  =================  ==================
-VDD     1.44%        10.1               3% (21 mV)
-VSS     1.16%        8.1                3% (21 mV)
+VDD     1.21%        8.5                3% (21 mV)
+VSS     1.38%        9.6                3% (21 mV)
 ======  ===========  =================  ==================
 
 The chip's drop to the bumps adds to this, so the chip budget must leave the block its 3%.
@@ -261,20 +263,19 @@ the test enable of every clock gate, the memories' included, and holds every SRA
 the functional mode ``scan_en`` must be held low.
 
 Each chain ends on a flop that is known after reset, so every ``scan_out`` is known in the
-functional mode from the end of reset on. The chains below are those of run release-1.6, after
-the reorder along the tree, traced through the final netlist, where all 18 shift in
+functional mode from the end of reset on. The chains below are those of run release-1.7-2,
+after the reorder along the tree, traced through the final netlist, where all 18 shift in
 simulation. A chain with an odd number of inversions gives at ``scan_out`` the complement of
 the bits shifted in.
 
 ===========================================  ============  ==========  ==========
 chains                                       clock         flops       inversions
 ===========================================  ============  ==========  ==========
-0, 1, 4, 10 and 15                           ``core_clk``  1,853 each  odd
-2                                            ``core_clk``  1,855       odd
-8                                            ``core_clk``  1,854       odd
-6, 7 and 12                                  ``core_clk``  1,853 each  even
-3, 5, 9, 11, 13 and 14                       ``core_clk``  1,854 each  even
-16 and 17                                    ``hclk``      56 each     even
+0, 1, 2, 3, 4, 8, 9, 10 and 13               ``core_clk``  1,854 each  even
+5, 6, 11, 12 and 14                          ``core_clk``  1,854 each  odd
+7 and 15                                     ``core_clk``  1,855 each  odd
+16                                           ``hclk``      57          odd
+17                                           ``hclk``      55          even
 ===========================================  ============  ==========  ==========
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
@@ -354,17 +355,17 @@ fails the check as well.
 
 The table gives the margin of each kind of arc against sign-off in ps, positive where the
 view is the more pessimistic. The figures come from ``make check_handoff`` in run
-release-1.6. The arcs from ``hresetn`` to ``core_clk`` are not compared.
+release-1.7-2. The arcs from ``hresetn`` to ``core_clk`` are not compared.
 
 ========================  =====  ==============  ==============  ==============
 arcs                      count  SS              TT              FF
 ========================  =====  ==============  ==============  ==============
-setup                     208    -0.2 to +0.3    -0.1 to +0.2    -0.1 to +0.2
-hold                      207    -0.3 to +3.8    -0.2 to +2.7    -0.1 to +0.1
-clock to output, late     317    0.0 to +0.8     0.0 to +0.7     0.0 to +0.5
-clock to output, early    317    -0.2 to +0.6    -0.1 to +0.5    -0.1 to +0.5
-through, late             2      -0.1            +0.1            0.0 to +0.1
-through, early            2      +0.1            0.0 to +0.1     0.0
+setup                     208    -0.1 to +0.3    -0.1 to +0.3    0.0 to +0.1
+hold                      207    -0.3 to +3.1    -0.1 to +0.6    -0.1 to +0.1
+clock to output, late     317    -0.1 to +0.7    +0.1 to +0.8    +0.1 to +0.6
+clock to output, early    317    -0.2 to +0.7    0.0 to +0.6     0.0 to +0.4
+through, late             2      -0.1 to +0.1    0.0             +0.1
+through, early            2      +0.1            +0.1            0.0 to +0.1
 ========================  =====  ==============  ==============  ==============
 
 The two through arcs run from ``hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp``, which a low
@@ -375,14 +376,20 @@ time them with the 900 ps budgets at both ends.
 The check also holds each view's arcs against the port budgets, each at the worse end of the
 view's clock tree paths: input hold and output setup from the shortest path, the arrival that
 a chip balancing its clock to that path would give, and input setup and output hold from the
-longest. In the same run every arc meets its budget at every corner. The least margins are
-3.3 ps of input hold at FF (``pkt_ready``), 15.1 ps at SS and 9.9 ps at TT, and 18.2 ps of
-input setup at SS (``cell_data[107]``). The shortest path is a context memory's, since those
-memories are clocked ahead of the registers. A chip that balances its clock anywhere between
-the views' shortest and longest clock tree paths therefore meets the budgets, with the least
-margin at the input hold of ``pkt_ready`` at FF.
+longest. In the same run every arc meets its budget at SS and TT, and at FF every arc but
+one: the input hold of ``pkt_ready`` is 2.6 ps over its budget from the fast view's shortest
+clock tree path (249.8 ps at a sharp edge). The least margins elsewhere are 13.4 ps of input
+hold at SS and 4.6 ps at TT (``pkt_ready``), 29.5 ps of input setup at SS (``pkt_ready``)
+and 18.1 ps of output hold at FF (``pkt_data[123]``). The shortest path is a context
+memory's, since those memories are clocked ahead of the registers. Input hold is worst at the
+shortest path and input setup and output hold at the longest, so a chip that balances its
+clock between 2.6 ps after the fast view's shortest clock tree path and its longest meets
+every budget (reasoned from the check's two ends, not run at points between). A chip that
+balances to the shortest path must give ``pkt_ready`` 2.6 ps more hold at FF than its budget
+of 0 ps. The miss is listed as open in the README; release 1.6's views met this budget by
+3.3 ps.
 
-The views of releases 1.1 to 1.6 carry the derate scaling, and those of release 1.0 lack it.
+The views of releases 1.1 to 1.7 carry the derate scaling, and those of release 1.0 lack it.
 As measured when the scaling was added (commit 075cd75), release 1.0's clock-to-output arcs
 are up to 34 ps short late and 32 ps long early at SS (FF: 21 and 20 ps), and its through
 arcs up to 3 ps, so a chip that times release 1.0 from its views must derate these arcs by 5%
