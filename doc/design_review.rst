@@ -773,7 +773,7 @@ Weaknesses found, without a failing case:
   commit closes it. If such packets hold every slot and cells come only to VCs with nothing
   open, every cell is refused, since a refusal with nothing open closes nothing. Free slots
   held in the other engines' prefetch (up to 16) can leave an engine in the same state.
-  Reasoned, not run.
+  Reasoned, not run; found at the ports and mended in release 1.7 (F7-1).
 - A CLP1 refusal now cuts its VC's packet short, so a congested VC sends more, shorter
   packets.
 - The model cannot tell which cell a full buffer refuses. On a VC where refusals are
@@ -787,3 +787,64 @@ Weaknesses found, without a failing case:
   falls at 7.
 - The bank read check allows a quarter period around a one-cycle requirement, so an easing
   of a few ps by latency, uncertainty or derate would go unseen.
+
+Release 1.7: the buffer held by idle VCs without a timer
+--------------------------------------------------------
+
+These faults were found in release 1.6 by cases driven at the ports and by reading the
+documents against the design. Release 1.7 is a new layout of the mended RTL, which carries
+ECO 3's changes too. The mend is ECO 4's patches on release 1.4's RTL (``doc/eco.rst``,
+"ECO 4").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - check
+   * - F7-1
+     - From reset, 80 VCs with ``timer`` 0 (64 in modes 1 and 2 with ``cell_count`` 28, 16 in
+       mode 3) take 25 cells each, first cells to new VCs take the other slots, and the VCs
+       fall idle. Every cell of VCs with timers is then refused (320 of 320, ``FREE_SLOTS`` 0)
+       until a commit or a core reset, also with all 80 in mode 3, at eight engines and two.
+     - high
+     - The buffer manager raises ``slots_out`` while no fresh slot is left, the free list is
+       empty and an engine holds no prefetched slot. A sweep visit then closes an open packet
+       with ``timer`` 0 as a timer close does, and discards an open SDU with
+       ``EV_SDU_DISCARD``, dropping its other cells up to its last.
+     - ``no_timer_fill``'s idle holder passes and ``reclaim_engines``; both fail on release
+       1.6's RTL (runs idle-1 and idle-2)
+   * - F7-2
+     - The interface's revisions, the README and the integration notes said that the block
+       takes one cell every 4 cycles in any order of VCs. With the traffic on four engines in
+       random order, a run of cells for one engine can fill the pool and hold ``cell_ready``
+       low for a few cycles.
+     - low
+     - The documents give the rate while no engine gets more than its share of the cells, and
+       the plan gives the four-engine figure as that of one draw.
+     - none; a document change
+   * - F7-3
+     - The plan's revision ties named release 1.5's ID, 0x50570102, whose bits 0 and 1 moved
+       to spares, where later releases hold their value from the RTL.
+     - low
+     - The plan gives the current revision, 0x50570104.
+     - none; a document change
+
+Weaknesses found, without a failing case:
+
+- The sweep closes idle packets only while the buffer is out of slots, so cells are refused
+  until a sweep reaches one, within a round. In the idle holder passes none of the 320 cells
+  of the rounds was refused at eight engines, and 4 of 80 at two (runs idle-1 and
+  engines2-1).
+- While the buffer is out of slots the sweep also closes active packets with ``timer`` 0, so
+  such VCs send shorter packets under load.
+- The model cannot tell a refusal close from the sweep's close of a packet without a timer.
+  Until later packets tell, it checks the refusal counts as a range, exact once every VC is
+  closed.
+- Release 1.7's layout holds ``pkt_ready``'s logic beside its pin, and the fast hand-off
+  view misses that input's hold budget by 2.6 ps, judged from the view's shortest clock tree
+  path (runs release-1.7-2 and layout-11). Sign-off's own timing of the port passes.
+

@@ -24,7 +24,7 @@ We have three methods, chosen by ``ECO_METHOD`` in the Makefile:
   netlist, in ``build/pwe/eco``, inside the release's outline and with its ports and its
   frozen south edge pins, which the frozen check holds. The pin placer sets the west edge's
   pins from the new netlist. Every mask is new. It serves a change
-  that reaches too many cells for spares or copied cones. ECO 3 is made this way.
+  that reaches too many cells for spares or copied cones. ECOs 3 and 4 are made this way.
 
 Releases 1.0 to 1.4 are rebuilt by ``make signoff`` in a checkout of their release
 commits: 0cf7abf (1.0), dd3d326 (1.1), a8b8a72 (1.2), 9bb2390 (1.3) and f02eae6 (1.4).
@@ -278,8 +278,10 @@ ECO 3
 -----
 
 ECO 3 takes release 1.4 to revision 0x50570103 (``doc/interface.rst``, "Revisions") as a new
-layout, and its layout is release 1.6. Its patches are ``eco/rtl.patch``,
-``eco/model.patch`` and ``eco/tb.patch``. They hold ECO 2's change and two more:
+layout, and its layout is release 1.6. From release 1.7 on, its changes are part of ECO 4's
+patches. ECO 3's patches stay in ``eco/release-1.6``, where the ECO rules do not read them:
+they run in a checkout of release 1.6's last commit e698b82 (run release-1.6-3 on its
+release commit e03fa8c). They hold ECO 2's change and two more:
 
 - In modes 1 and 2 a cell refused for lack of a slot, or by the CLP1 threshold, closes its
   VC's open packet (``pwe_engine``), so that packets with ``timer`` 0 cannot hold the
@@ -299,17 +301,51 @@ The dispatch change reaches the intake, the bus and all eight engines' receive s
 more logic than the 48 spare clusters hold, and a functional ECO would copy in the cones of
 every dispatch register across the block. So the patched copy is laid out again.
 
-How the ECO is built
-~~~~~~~~~~~~~~~~~~~~
+ECO 4
+-----
+
+ECO 4 takes release 1.4 to revision 0x50570104 (``doc/interface.rst``, "Revisions") as a new
+layout, and its layout is release 1.7. Its patches are ``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch``. They hold ECO 3's changes and one more: the
+sweep closes a packet or SDU with ``timer`` 0 while the buffer is out of slots
+(``doc/plan.rst``, "Engine"). The buffer manager raises ``slots_out`` while no fresh slot is
+left, the free list is empty and an engine holds no prefetched slot (``pwe_bufmgr``), and
+each engine registers it again for the wire (``pwe_engine``).
+
+The model patch takes a short packet of a VC without a timer, where the buffer may run out,
+as closed by a refused cell or by the sweep, and lets the next packet's cells tell which.
+The testbench patch adds two passes of idle VCs without a timer holding every slot to
+``no_timer_fill``, and ``reclaim_engines`` after ``sdu_lengths``, which needs each engine in
+turn to give its slots back while every other packet has a timer (``tb/README.rst`` in the
+patched copy). Both fail on release 1.6's RTL (runs idle-1 and idle-2).
+
+The change reaches all eight engines and the buffer manager, and the patched copy is laid
+out again as ECO 3's was.
+
+How a new layout is built
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco_change`` synthesizes the patched copy with the release's script and
 constraints, and an inner make runs the release's stages on it, from the floorplan to the
 ECO stage, with ``build/pwe/eco/layout`` as the layout folder. The flow scripts and
 constraints are the release's. The new layout reads ``flow/eco_layout_settings.tcl`` after
-the release's settings, for one change that its netlist needed: a spare flop whose nearest
-register's clock net reads over 50 ps on placement estimates takes the next nearest net
-that stays under it (run layout-3). The release keeps the nearest register's net, and its
-layout is rebuilt unchanged.
+the release's settings, for three changes that its netlists needed; the release keeps the
+settings' defaults, and its layout is rebuilt unchanged:
+
+- A spare flop whose nearest register's clock net reads over 50 ps on placement estimates
+  takes the next nearest net that stays under it (run layout-3).
+- The logic that ``pkt_ready`` feeds, three cells deep up to registers and clock gates, is
+  held beside its pin through global placement (``held_port_cones``). Left to the placer on
+  ECO 4's netlist, the enable logic of the packer's clock gates stood 110 um north of the
+  pin and the routing stage did not start (runs layout-7 and layout-8).
+- At the ECO stage a clock pin over 57 ps at SS that lies more than 40 um from its net's
+  driver gets a tree buffer of its own, halfway along (``eco_clock_split_reach``), where
+  the largest driver had left one at 60.7 ps (runs layout-8 and layout-9). The buffer is
+  fed from the driver's input net, so that it takes the driver's level of the tree; fed
+  from the pin's own net, it put the registers behind the two split clock gates up to 27 ps
+  after the rest of the tree, which took ``pkt_ready``'s setup at SS and the packet bus
+  outputs' hold at FF over the hand-off views' budgets (runs release-1.7 and layout-10).
+  The release splits no pin.
 
 Checks
 ~~~~~~

@@ -1258,7 +1258,8 @@ pool still has entries free.
 The workload run measures the cycles per carried cell at full offered load, with each
 cell's VC drawn at random, first over 64 VCs on all eight engines and then over the VCs of
 four engines alone, one cell in 16 cycles for each of them on average. Its draw took 4.0000
-cycles a cell in each phase (run release-1.6-3), and the bench fails either phase above 4.0.
+cycles a cell in each phase (runs release-1.6-3 and release-1.7), and the bench fails either
+phase above 4.0.
 On four engines that is the figure of one draw, not a bound: a run of cells for one engine,
 faster than its one cell in about 8.3 cycles, can fill the pool and hold ``cell_ready`` low
 for a few cycles.
