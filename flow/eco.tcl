@@ -67,8 +67,9 @@ proc violations {} {
 # path limit once routed, which repair_design leaves alone. A tree buffer or clock gate
 # whose net reaches a pin over eco_clock_slew takes the next larger size (run spares-2,
 # 63.1 ps at SS into clkbuf_3_0__f__036417_).
+set tree_buffers [concat $clock_buffers [list $clock_root_buffer]]
+
 proc clock_resizes {} {
-  set tree_buffers [concat $::clock_buffers [list $::clock_root_buffer]]
   set resizes {}
   set ::clock_splits {}
   foreach inst [get_cells *] {
@@ -76,10 +77,10 @@ proc clock_resizes {} {
     if {[regexp {^ICGx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
       set output GCLK
       set larger [expr {$size < 5 ? "ICGx[expr {$size + 1}]_ASAP7_75t_$vt" : ""}]
-    } elseif {[lsearch -exact $tree_buffers $master] >= 0
+    } elseif {[lsearch -exact $::tree_buffers $master] >= 0
         && [regexp {^(clkbuf_|memory_clock|memory_lead)} [get_name $inst]]} {
       set output Y
-      set larger [lindex $tree_buffers [expr {[lsearch -exact $tree_buffers $master] + 1}]]
+      set larger [lindex $::tree_buffers [expr {[lsearch -exact $::tree_buffers $master] + 1}]]
     } else {
       continue
     }
@@ -131,8 +132,7 @@ proc clock_split {pin} {
     -buffer_name clock_split -net_name clock_split]
   set inst [$::block findInst [get_name $buffer]]
   set feed [get_name $net]
-  set tree_buffers [concat $::clock_buffers [list $::clock_root_buffer]]
-  if {[lsearch -exact $tree_buffers [[$driver_inst getMaster] getName]] >= 0} {
+  if {[lsearch -exact $::tree_buffers [[$driver_inst getMaster] getName]] >= 0} {
     set upper [[$driver_inst findITerm A] getNet]
     if {$upper ne "NULL"} {
       set input [$inst findITerm A]
