@@ -138,7 +138,7 @@ layout-11
   terms, but the fast view's excess only from 2.6 to 1.1 ps; a margin of 18 ps left the
   packer's ``pkt_sop`` at -5.1 ps, which the repair could not mend, and inserted 259 buffers
   elsewhere. The ends that bind the view are the packer's ``pkt_empty`` and ``pkt_sop``
-  registers (least hold from the pin in a session on the views' constraints), and the same
+  registers (least hold from the pin, timed on the views' constraints), and the same
   registers' paths from the pin are among its setup-critical ones: sign-off's worst setup at
   TT is ``pkt_ready`` to ``pkt_eop``. The change was not kept.
 
