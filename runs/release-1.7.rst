@@ -214,3 +214,8 @@ ci-28
   ``bash .ci/run`` from a clean clone of bca3472 with the locked files beside it, an empty
   home folder and a bare environment: 12 of 12 steps in 27 minutes, lock passing in both
   configurations; final DEFs 522b94fd... (release 1.4) and a4d42f9f... (release 1.7).
+
+ci-29
+  As ci-28 on a177a5d, after the ECO stage builds its list of tree buffer masters once and
+  the pending list has the hand-off views' row: 12 of 12 steps in 25 minutes, lock passing
+  in both configurations; final DEFs 522b94fd... and a4d42f9f..., both layouts byte for byte.

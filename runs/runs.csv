@@ -167,3 +167,4 @@ layout-10,dc7dbd8,ECO,15.1,0.0,7.7,,,,,"release-1.7's routed database with the s
 layout-11,dc7dbd8,ECO,,,,,,,,"On a working tree of dc7dbd8: layout-10 with pkt_ready's hold repaired 14 ps (263 hold buffers; fast view 1.1 ps over) and 18 ps (pkt_sop not mended, 259 buffers) past the constraints at the ECO stage; not kept."
 release-1.7-2,bca3472,sign-off,24.1,,7.6,,0,20504,119922,"Release commit, clean clone with the locked files beside it: make signoff ECO_SIGNOFF_FLAGS=--record (2 h 15 min) rebuilt release 1.4 byte for byte (SIGNOFF OPEN, area goal) and release 1.7 as layout-10 (final DEF a4d42f9f...): SIGNOFF OPEN on area 20,504 um2 and power 139.2 mW, own checks pass (3,245 hold buffers); make check_handoff fails on pkt_ready's input hold at FF only (2.6 ps over). runs/release-1.7.rst."
 ci-28,bca3472,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment: 12 of 12 steps in 27 minutes, lock passing in both configurations; final DEFs 522b94fd... and a4d42f9f...."
+ci-29,a177a5d,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment, after the ECO stage's tree buffer list was built once: 12 of 12 steps in 25 minutes, lock passing in both configurations; final DEFs 522b94fd... and a4d42f9f..., unchanged."

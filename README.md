@@ -54,8 +54,9 @@ clock tree path (integration notes, section "Timing views against sign-off";
 Every figure is that of release 1.7's layout in run `release-1.7-2` (`runs/release-1.7.rst`),
 which ran `make signoff ECO_SIGNOFF_FLAGS=--record` and then `make handoff check_handoff`
 from a clean clone of the release commit bca3472, with the locked files beside it and
-`build/` on a new empty folder. Later commits change documents, records and the reason text
-of two pending rows. A figure marked estimate rests on the kit's typical-only memory views or
+`build/` on a new empty folder. Later commits change documents, records and pending rows,
+and make the ECO stage build its list of tree buffer masters once (37daa68); run ci-29 on
+a177a5d rebuilt both layouts byte for byte. A figure marked estimate rests on the kit's typical-only memory views or
 their power (specification, section "Memory views").
 
 | target | specification | release 1.7 |
@@ -110,13 +111,13 @@ Closed:
 - CI: `make check` passes from a clean clone with an empty home folder, 12 of 12 steps
   (release 1.4's and ECO 4's), with sign-off's lock check passing on both configurations:
   run ci-27 on 6eb038a in 28 minutes, before the ECO stage's change of the release commit,
-  and run ci-28 on the release commit bca3472 in 27 minutes, which rebuilt both layouts of
-  run release-1.7-2 byte for byte.
+  and runs ci-28 on the release commit bca3472 in 27 minutes and ci-29 on a177a5d in 25
+  minutes, which rebuilt both layouts of run release-1.7-2 byte for byte.
 
 Open:
 
-- Hand-off views: `make check_handoff` fails on the input hold of `pkt_ready` in the fast
-  view, 2.6 ps over its budget when the chip balances its clock to the view's shortest clock
+- Hand-off views (`tb/pending`, a row that `make check_handoff` does not read): the check
+  fails on the input hold of `pkt_ready` in the fast view, 2.6 ps over its budget when the chip balances its clock to the view's shortest clock
   tree path (a context memory's); every other arc of the three views meets its budget, and
   sign-off's own timing passes. The packer registers that bind it (`pkt_empty`, `pkt_sop`)
   are fed by logic held beside the pin, whose paths from the pin are also among its
