@@ -57,9 +57,13 @@ cts_inputs = $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SETTINGS) flow/cts.tcl flow/memo
 cts_timing_inputs = $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
 route_inputs = $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SETTINGS) flow/route.tcl $(SDC_FILES)
 route_timing_inputs = $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
-eco_inputs = $(LAYOUT_DIR)/6_route.odb $(LAYOUT_SETTINGS) flow/eco.tcl $(SDC_FILES)
+route_reference_inputs = $(LAYOUT_DIR)/6_route.def $(LAYOUT_SETTINGS) flow/reference_spef.tcl
+eco_clock_inputs = $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route_reference.spef $(LAYOUT_SETTINGS) flow/eco_clock.tcl \
+  $(SDC_FILES)
+eco_inputs = $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/eco_clock.txt $(LAYOUT_SETTINGS) flow/eco.tcl $(SDC_FILES)
+final_reference_inputs = $(LAYOUT_DIR)/final.def $(LAYOUT_SETTINGS) flow/reference_spef.tcl
 final_timing_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
-clock_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) scripts/clock_report.tcl $(SDC_FILES)
+clock_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_reference.spef $(LAYOUT_SETTINGS) scripts/clock_report.tcl $(SDC_FILES)
 bank_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) scripts/bank_read_slack.tcl $(SDC_FILES)
 gds_inputs = $(LAYOUT_DIR)/final.odb flow/gds.py
 handoff_inputs = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) flow/handoff_spef.tcl flow/handoff.tcl \
@@ -116,6 +120,22 @@ $(REPORTS)/6_route_timing_summary.rpt: $(STAMPS)/route_timing.md5
 	STAGE=6_route $(call run,report_timing,6_route_timing)
 	@cat $@
 
+# OpenROAD's extraction of a routed DEF, which equals sign-off's (flow/reference_spef.tcl).
+$(LAYOUT_DIR)/6_route.def: $(LAYOUT_DIR)/6_route.odb
+
+$(LAYOUT_DIR)/6_route_reference.spef: $(STAMPS)/route_reference.md5
+	REFERENCE_DEF=$(LAYOUT_DIR)/6_route.def REFERENCE_SPEF=$@ $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/reference_spef.tcl > $(LOGS)/6_route_reference.log 2>&1 || (tail -20 $(LOGS)/6_route_reference.log; exit 1)
+
+$(LAYOUT_DIR)/final_reference.spef: $(STAMPS)/final_reference.md5
+	REFERENCE_DEF=$(LAYOUT_DIR)/final.def REFERENCE_SPEF=$@ $(OPENROAD) -no_splash -threads $(THREADS) \
+	  -exit flow/reference_spef.tcl > $(LOGS)/final_reference.log 2>&1 || (tail -20 $(LOGS)/final_reference.log; exit 1)
+
+# The tree buffers and clock gates that the ECO stage sizes up, and the clock pins that it
+# gives a buffer of their own, judged on the reference extraction.
+$(LAYOUT_DIR)/eco_clock.txt: $(STAMPS)/eco_clock.md5
+	$(call run,eco_clock,7_eco_clock)
+
 # The ECO stage writes the final database, DEF, netlist and SPEF, also when it has
 # nothing to repair.
 $(LAYOUT_DIR)/final.odb: $(STAMPS)/eco.md5
@@ -127,9 +147,10 @@ $(REPORTS)/final_timing_summary.rpt: $(STAMPS)/final_timing.md5
 	@cat $@
 
 # SIGN-OFF FIGURES OF THE LAYOUT
-# The clock report runs in one session a mode and corner, and fails on a clock-path slew
-# over the SDC's limit. The bank read slack fails on a negative slack or on any exception
-# on the read that the timer holds; BANK_PERIOD shortens the clock to see it fail.
+# The clock report runs in one session a mode and corner, on the reference extraction, and
+# fails on a clock-path slew over the SDC's limit. The bank read slack fails on a negative
+# slack or on any exception on the read that the timer holds; BANK_PERIOD shortens the
+# clock to see it fail.
 $(REPORTS)/clock_%.rpt: $(STAMPS)/clock.md5
 	STAGE=final MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(ROUTER) scripts/clock_report.tcl \
 	  > $(LOGS)/clock_$*.log 2>&1 || (rm -f $@; tail -20 $(LOGS)/clock_$*.log; exit 1)

@@ -63,63 +63,31 @@ proc violations {} {
 }
 
 # CLOCK SLEW
-# The tree is built to 55 ps on placement estimates, and a trunk can read over the clock
-# path limit once routed, which repair_design leaves alone. A tree buffer or clock gate
-# whose net reaches a pin over eco_clock_slew takes the next larger size (run spares-2,
-# 63.1 ps at SS into clkbuf_3_0__f__036417_).
+# The tree buffers and clock gates to size up, and the clock pins to give a buffer of their
+# own, as judged on the reference extraction (flow/eco_clock.tcl).
 set tree_buffers [concat $clock_buffers [list $clock_root_buffer]]
-
-proc clock_resizes {} {
-  set resizes {}
-  set ::clock_splits {}
-  foreach inst [get_cells *] {
-    set master [get_property $inst ref_name]
-    if {[regexp {^ICGx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
-      set output GCLK
-      set larger [expr {$size < 5 ? "ICGx[expr {$size + 1}]_ASAP7_75t_$vt" : ""}]
-    } elseif {[lsearch -exact $::tree_buffers $master] >= 0
-        && [regexp {^(clkbuf_|memory_clock|memory_lead)} [get_name $inst]]} {
-      set output Y
-      set larger [lindex $::tree_buffers [expr {[lsearch -exact $::tree_buffers $master] + 1}]]
-    } else {
-      continue
-    }
-    set slew 0.0
-    set far {}
-    lassign [[$::block findInst [get_name $inst]] getLocation] driver_x driver_y
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_name $inst]/$output]] -filter "direction == input"] {
-      set pin_slew [get_property $pin slew_max]
-      lassign [[$::block findInst [get_name [get_property $pin instance]]] getLocation] x y
-      if {$pin_slew > $::eco_clock_slew
-          && abs($x - $driver_x) + abs($y - $driver_y) > $::eco_clock_split_reach * $::dbu} {
-        lappend far $pin
-      } else {
-        set slew [expr {max($slew, $pin_slew)}]
-      }
-    }
-    if {[llength $far] > 0} {
-      puts [format "%s: %d far pins over %.1f ps" [get_name $inst] [llength $far] $::eco_clock_slew]
-      lappend ::clock_splits $far
-    }
-    if {$slew > $::eco_clock_slew && $larger ne ""} {
-      puts [format "%s: %.1f ps at its loads" [get_name $inst] $slew]
-      lappend resizes $inst $larger
-    }
+set clock_resizes {}
+set clock_splits {}
+set file [open $layout_dir/eco_clock.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^resize (\S+) (\S+)$} $line -> name master]} {
+    lappend clock_resizes [get_cells $name] $master
+  } elseif {[regexp {^split (\S+)$} $line -> name]} {
+    lappend clock_splits [get_pins $name]
+  } elseif {$line ne ""} {
+    error "unknown line in $layout_dir/eco_clock.txt: $line"
   }
-  return $resizes
 }
+close $file
 
-# A pin over eco_clock_slew farther than eco_clock_split_reach from its net's driver is held
-# back by the wire more than by the driver: on a 60 um branch the next larger size took
-# 63.5 ps at SS to 60.7 ps (run layout-8). Such a pin gets a tree buffer of its own, halfway
-# along, and the driver keeps its size unless its nearer pins need more.
-# Where the driver is a tree buffer, the new buffer is fed from that buffer's input net, so
-# that it stands in the driver's level of the tree and not one below it. Fed from the pin's
-# own net, it put the two clock gates that it served, and the registers behind them, up to
-# 27 ps after the rest of the tree at SS (the registers' spread 57.6 ps against 30.2 ps),
-# which widened the core clock's insertion range in the timing views by as much and took
-# pkt_ready's setup at SS and the packet bus outputs' hold at FF over the hand-off views'
-# budgets (runs release-1.7 and layout-10).
+# A clock pin split off gets a tree buffer halfway to its driver. Where the driver is a tree
+# buffer, the new buffer is fed from that buffer's input net, so that it stands in the
+# driver's level of the tree and not one below it. Fed from the pin's own net, it put the
+# two clock gates that it served, and the registers behind them, up to 27 ps after the rest
+# of the tree at SS (the registers' spread 57.6 ps against 30.2 ps), which widened the core
+# clock's insertion range in the timing views by as much and took pkt_ready's setup at SS
+# and the packet bus outputs' hold at FF over the hand-off views' budgets (runs release-1.7
+# and layout-10).
 set dbu [$block getDbUnitsPerMicron]
 proc clock_split {pin} {
   set net [get_nets -of_objects $pin]
@@ -148,7 +116,6 @@ proc clock_split {pin} {
 
 set before [violations]
 puts "Before the ECO: $before"
-set clock_resizes [clock_resizes]
 set needed [expr {[dict get $before setup] < $eco_setup_margin
   || [dict get $before hold] < $eco_hold_margin
   || [dict get $before slew] > 0 || [dict get $before capacitance] > 0
@@ -167,10 +134,8 @@ if {$needed} {
     replace_cell $inst $larger
   }
   set split_buffers {}
-  foreach far $clock_splits {
-    foreach pin $far {
-      lappend split_buffers [clock_split $pin]
-    }
+  foreach pin $clock_splits {
+    lappend split_buffers [clock_split $pin]
   }
 
   repair_design

@@ -7,7 +7,8 @@ set sdc [file join [file dirname $sdc_func] ${design}_$mode.sdc]
 if {![file exists $sdc]} {
   error "no constraints for mode $mode: $sdc"
 }
-set spef $layout_dir/$stage.spef
+# The reference extraction, which equals sign-off's (flow/reference_spef.tcl).
+set spef $layout_dir/${stage}_reference.spef
 read_db $layout_dir/$stage.odb
 read_corner_libraries $corner
 set ::clock_tree_built 1
@@ -81,7 +82,7 @@ proc stats {values} {
 
 set report_file $report_dir/clock_${mode}_$corner.rpt
 set report [open $report_file w]
-puts $report "corner $corner, mode $mode, $stage, parasitics from extraction"
+puts $report "corner $corner, mode $mode, $stage, parasitics from the reference extraction"
 puts $report [format "clock-path slew limit: %s" \
   [expr {$slew_limit eq "" ? "none in the SDC" : "$slew_limit ps from the SDC"}]]
 set over 0
