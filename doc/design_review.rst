@@ -832,6 +832,19 @@ ECO 3's changes too. The mend is ECO 4's patches on release 1.4's RTL (``doc/eco
      - low
      - The plan gives the current revision, 0x50570104.
      - none; a document change
+   * - F7-4
+     - On release 1.7's layout of run release-1.7-2, ``clkbuf_3_1_0__036139_/A`` read
+       64.0 ps of slew at SS in both modes on sign-off's extraction, over the constraints'
+       clock-path limit of 60 ps: a BUFx8 drove its one load 110 um away on M7. Sign-off's
+       electrical check judges Liberty's limit alone, and the clock report and the ECO
+       stage read the router's extraction, 50.2 ps.
+     - medium
+     - The ECO stage judges the tree's slew, and the clock report reads it, on OpenROAD's
+       extraction of the routed DEF, which equals sign-off's. A driver is sized up until its
+       loads read under 57 ps at SS, and a far pin that is its net's only load sizes up its
+       driver: the BUFx16f leaves 56.2 ps at the pin.
+     - the clock report: fails on run release-1.7-2's layout (run slew-2), passes on the
+       new layout (runs layout-12 and release-1.7-3)
 
 Weaknesses found, without a failing case:
 
@@ -844,7 +857,11 @@ Weaknesses found, without a failing case:
 - The model cannot tell a refusal close from the sweep's close of a packet without a timer.
   Until later packets tell, it checks the refusal counts as a range, exact once every VC is
   closed.
+- Sign-off's electrical check judges slew against Liberty's limit alone, not the
+  constraints' clock-path limit; the clock report holds every pin of the clock network to
+  it, at each corner and mode, on the same extraction as sign-off's.
 - Release 1.7's layout holds ``pkt_ready``'s logic beside its pin, and the fast hand-off
   view misses that input's hold budget by 2.6 ps, judged from the view's shortest clock tree
-  path (runs release-1.7-2 and layout-11). Sign-off's own timing of the port passes.
+  path (runs release-1.7-2, release-1.7-3 and layout-11). Sign-off's own timing of the port
+  passes.
 

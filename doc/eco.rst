@@ -345,7 +345,16 @@ settings' defaults, and its layout is rebuilt unchanged:
   from the pin's own net, it put the registers behind the two split clock gates up to 27 ps
   after the rest of the tree, which took ``pkt_ready``'s setup at SS and the packet bus
   outputs' hold at FF over the hand-off views' budgets (runs release-1.7 and layout-10).
+  A far pin that is its net's only load is not split: its driver is sized up instead.
   The release splits no pin.
+
+The ECO stage judges the tree's slew, in both layouts, on OpenROAD's extraction of the
+routed DEF, which equals sign-off's (``flow/eco_clock.tcl``, ``flow/reference_spef.tcl``),
+and sizes a driver up one step at a time until its loads read under 57 ps at SS. The
+router's own extraction cuts a long straight wire into short sections and read the one
+110 um branch of release 1.7, on M7 behind a BUFx8, at 50.2 ps where sign-off reads
+64.0 ps (run slew-1); that driver is now a BUFx16f and the pin reads 56.2 ps (run
+layout-12). The clock report reads the same extraction of the final DEF.
 
 Checks
 ~~~~~~
