@@ -170,8 +170,9 @@ release-1.7-2
   bars of 4,000 and 25,000). Sign-off's setup slack is +24.1 ps at SS and its hold slack
   +20.8, +12.2 and +7.6 ps at SS, TT and FF; 119,922 cells, 20,504 um2, 139.2 mW, with the
   clock tree buffers at 14.9 mW against 13.0 in release 1.6. ``make check_handoff`` fails on
-  one arc, the input hold of ``pkt_ready`` in the fast view. The figures of
-  ``runs/signoff.csv`` come from this run.
+  one arc, the input hold of ``pkt_ready`` in the fast view. Its one clock branch over the
+  constraints' clock-path limit on sign-off's extraction, 64.0 ps at
+  ``clkbuf_3_1_0__036139_/A``, is recorded in ``runs/slew-1.rst``.
 
   Sign-off of release 1.7, from the run's log::
 
@@ -210,6 +211,63 @@ release-1.7-2
   the pending list at bca3472, which named release 1.6's figures and were brought to this
   run's afterwards.
 
+release-1.7-3
+  ``make signoff ECO_SIGNOFF_FLAGS=--record`` and then ``make handoff check_handoff`` from a
+  clean clone of the release commit 8102546, with the locked files beside it and ``build/``
+  on a new empty folder, 2 h 26 min and 19 min. Release 1.4: **SIGNOFF OPEN** on its listed
+  area goal, own checks pass, final DEF 522b94fd... as before, clock report 55.3 ps at SS
+  at worst. Release 1.7: final DEF 702e943d..., the layout of run layout-12 (run
+  release-1.7-2's placement, tree and routing byte for byte, with
+  ``clkbuf_2_1_0__036139_`` a BUFx16f in place of a BUFx8), **SIGNOFF OPEN** on its listed
+  area and power goals with the same figures as release-1.7-2: setup +24.1 ps at SS, hold
+  +20.8, +12.2 and +7.6 ps at SS, TT and FF, 119,922 cells, 20,504 um2, 139.2 mW. Its own
+  checks pass, the clock report at 56.2, 53.4 and 52.1 ps at SS, TT and FF on sign-off's
+  extraction, none over 60 ps. ``make check_handoff`` fails on the same one arc as
+  release-1.7-2, the input hold of ``pkt_ready`` in the fast view, 2.6 ps over; the three
+  views' budget lines and their ranges of margin against sign-off read as in release-1.7-2.
+  The figures of
+  ``runs/signoff.csv`` come from this run.
+
+  Sign-off of release 1.7, from the run's log::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 589 s
+    PASS  lvs          7 of 7 items passed, 979 s
+    PASS  electrical   13 of 13 items passed, 1019 s
+    PASS  slack        36 of 36 items passed, 1033 s
+    PASS  power        4 of 4 items passed, 1754 s
+    PASS  clocks       16 of 16 items passed, 2352 s
+    PASS  ir           2 of 2 items passed, 2362 s
+    PASS  gatesim      24 of 24 items passed, 2759 s
+    PASS  routing      6 of 6 items passed, 3086 s
+    PASS  mutants      2 of 2 items passed, 3197 s
+    PASS  drc          3 of 3 items passed, 3721 s
+    OPEN  goals        3 of 5 items passed, 0 s
+            fail cell_area_um2: 20504 (at most 20000) [open: ...]
+            fail power_mw: 139.19 (at most 137.2) [open: ...]
+    SIGNOFF OPEN pwe_eco (not signed off): 28 passed; open: goals; not applicable: antenna,
+      rebuilt, levels, faults, record
+
+  The own checks' clock report on release 1.7::
+
+    PASS clock_slew: slow func: worst 56.2 ps against 60 ps, 0 pins over, 2 clocks
+    PASS clock_slew: typical func: worst 53.4 ps against 60 ps, 0 pins over, 2 clocks
+    PASS clock_slew: fast func: worst 52.1 ps against 60 ps, 0 pins over, 2 clocks
+    PASS clock_slew: slow shift: worst 56.2 ps against 60 ps, 0 pins over, 2 clocks
+    PASS clock_slew: typical shift: worst 53.4 ps against 60 ps, 0 pins over, 2 clocks
+    PASS clock_slew: fast shift: worst 52.1 ps against 60 ps, 0 pins over, 2 clocks
+
+  ``make check_handoff``, the fast view's budget line::
+
+    FAIL pwe_fast_budgets: 1051 arcs judged, least margins: setup 151.5 ps (pkt_ready setup),
+      hold -2.6 ps (pkt_ready hold), clock_to_out 177.3 ps (cell_ready clock_to_out),
+      output_hold 18.1 ps (pkt_data[123] output_hold), ...; over: {pkt_ready hold 2.6 ps over}
+
+  The excerpts are cut at "..." and folded, and the sign-off excerpt keeps 12 of its 28
+  passing checks' lines; the reason texts of the two goals are those of the pending list at
+  8102546, which named run release-1.7-2 and were brought to this run's afterwards, with the
+  same figures.
+
 ci-28
   ``bash .ci/run`` from a clean clone of bca3472 with the locked files beside it, an empty
   home folder and a bare environment: 12 of 12 steps in 27 minutes, lock passing in both
@@ -219,3 +277,8 @@ ci-29
   As ci-28 on a177a5d, after the ECO stage builds its list of tree buffer masters once and
   the pending list has the hand-off views' row: 12 of 12 steps in 25 minutes, lock passing
   in both configurations; final DEFs 522b94fd... and a4d42f9f..., both layouts byte for byte.
+
+ci-30
+  As ci-29 on 2d0c1c6, after the ECO stage judges the tree's slew on OpenROAD's extraction:
+  12 of 12 steps in 39 minutes, lock passing in both configurations; final DEFs 522b94fd...
+  and 702e943d..., both layouts of run release-1.7-3 byte for byte.
