@@ -9,8 +9,8 @@ the specification, section "Area and outline".
 
 .. image:: images/pwe_placed.png
 
-The picture is the placed layout of release 1.7 (run release-1.7-2), without the supply
-straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
+The picture is the placed layout of release 1.7 (run release-1.7-2; run release-1.7-3
+placed it byte for byte the same), without the supply straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
 
 Regions
 -------
@@ -69,10 +69,10 @@ pair and row gates and the builder data gate, with the copies that the clock tre
 The request registers' loop through ``rd_accept`` and the gate enables that they reach are
 timed once for all banks.
 
-The locations and slacks below come from run release-1.7-2, and each slack is the worst of the
+The locations and slacks below come from run release-1.7-3, and each slack is the worst of the
 bank's stages.
 
-.. table:: Bank placement and estimated read slack, run release-1.7-2 (commit bca3472)
+.. table:: Bank placement and estimated read slack, run release-1.7-3 (commit 8102546)
 
    ====================================  ====  ===  =====  ====  ================  ===========  ===============
    instance                              half  row  pair   side  x, y              orientation  read slack (ps)

@@ -8,8 +8,8 @@ are on the south edge, and the AHB-Lite port, the clocks, the resets and the sca
 the west edge. The north and east edges have no pins.
 
 These notes are for release 1.7 of revision 0x50570104, a new layout of release 1.4's RTL
-with ECO 4's patches (``doc/eco.rst``, "ECO 4"). Its figures come from run release-1.7-2
-(commit bca3472). The hand-off views hold that layout.
+with ECO 4's patches (``doc/eco.rst``, "ECO 4"). Its figures come from run release-1.7-3
+(commit 8102546). The hand-off views hold that layout.
 
 Clocks
 ------
@@ -27,31 +27,34 @@ the chip's clock at the pins must be balanced against that insertion delay, whic
 views give for each clock.
 
 The table gives the insertion delay from the clock pin to the register clock pins, in ps,
-from the clock reports of run release-1.7-2 (``scripts/clock_report.tcl``, functional mode;
-the shift mode gives the same figures). The spread is the latest register less the earliest. The
+from the clock reports of run release-1.7-3 (``scripts/clock_report.tcl``, functional mode;
+the shift mode gives the same figures), on OpenROAD's extraction of the final DEF, which
+equals sign-off's. The worst slew is taken over every pin of the clock network, against the
+constraints' limit of 60 ps on clock paths. The spread is the latest register less the earliest. The
 corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ======  ============  =====================  ======  ==========================
 corner  clock         min / mean / max       spread  worst slew at a tree pin
 ======  ============  =====================  ======  ==========================
-SS      ``core_clk``  411.6 / 425.0 / 441.9  30.2    54.2
-SS      ``hclk``      192.2 / 194.1 / 196.9  4.7     35.4
-TT      ``core_clk``  322.4 / 334.8 / 350.9  28.5    47.2
-TT      ``hclk``      150.0 / 151.2 / 152.2  2.2     26.8
-FF      ``core_clk``  273.4 / 287.6 / 303.5  30.1    45.5
-FF      ``hclk``      127.5 / 129.3 / 131.0  3.4     26.2
+SS      ``core_clk``  415.2 / 428.3 / 446.2  31.0    56.2
+SS      ``hclk``      194.4 / 195.4 / 197.5  3.1     35.6
+TT      ``core_clk``  325.0 / 339.0 / 356.1  31.1    53.4
+TT      ``hclk``      151.2 / 152.6 / 154.0  2.8     30.9
+FF      ``core_clk``  276.5 / 292.1 / 309.1  32.6    52.1
+FF      ``hclk``      127.9 / 130.6 / 132.7  4.8     30.2
 ======  ============  =====================  ======  ==========================
 
-The core clock's mean insertion delay at SS is 425.0 ps, against 389.1 ps in release 1.6,
-432.8 ps in release 1.4 and 380.2 ps in release 1.2, and the memories' clock pins stand at
-371.2 to 427.1 ps. Each
+The core clock's mean insertion delay at SS is 428.3 ps, against 432.0 ps in release 1.4 on
+the same extraction; on the router's own extraction it read 425.0 ps in run release-1.7-2,
+against 389.1 ps in release 1.6 and 380.2 ps in release 1.2. The memories' clock pins stand
+at 374.1 to 432.7 ps. Each
 memory is clocked through a clock gate of its own beside its clock pin, followed by a buffer.
 The two context memories' gates of each engine share a buffer fed three tree levels above
 their leaves, so those memories are clocked ahead of the registers around them, and each of
 the 16 gates has buffers ahead of it that cap its memory's lead, which sets the views'
 shortest clock tree path (section "Timing views against sign-off"). Clock
 gates stand up to about 230 ps earlier in the tree than their registers at SS (the clock
-report's worst setup skew, 218.8 ps, into engine 7's state word gate). The block's timing
+report's worst setup skew, 217.4 ps, into engine 7's state word gate). The block's timing
 covers this, and it asks nothing of the chip beyond balancing its clock against the longer
 insertion delay.
 
@@ -175,7 +178,7 @@ If the chip's lattice falls differently on the block, the feed points must be co
 and the drop analysed again. The specification, section "Power grid", derives the grid from
 this lattice.
 
-The sign-off power analysis (run release-1.7-2) gives the block an estimated 139.2 mW at TT
+The sign-off power analysis (run release-1.7-3) gives the block an estimated 139.2 mW at TT
 on the workload run, estimated on the kit's memory views (specification, section "Memory
 views"). Of it, 81.0 mW is the specification's figure for the memories, 3.0 mW for each
 ``256x256`` and ``2048x39`` memory and 1.5 mW for each ``256x128`` and ``256x64`` memory,
@@ -263,7 +266,7 @@ the test enable of every clock gate, the memories' included, and holds every SRA
 the functional mode ``scan_en`` must be held low.
 
 Each chain ends on a flop that is known after reset, so every ``scan_out`` is known in the
-functional mode from the end of reset on. The chains below are those of run release-1.7-2,
+functional mode from the end of reset on. The chains below are those of run release-1.7-3,
 after the reorder along the tree, traced through the final netlist, where all 18 shift in
 simulation. A chain with an odd number of inversions gives at ``scan_out`` the complement of
 the bits shifted in.
@@ -355,7 +358,7 @@ fails the check as well.
 
 The table gives the margin of each kind of arc against sign-off in ps, positive where the
 view is the more pessimistic. The figures come from ``make check_handoff`` in run
-release-1.7-2. The arcs from ``hresetn`` to ``core_clk`` are not compared.
+release-1.7-3. The arcs from ``hresetn`` to ``core_clk`` are not compared.
 
 ========================  =====  ==============  ==============  ==============
 arcs                      count  SS              TT              FF

@@ -9,7 +9,8 @@ to the traffic manager on a 256-bit bus. The block is `pwe`, one flat ASAP7 part
 
 ![Placed layout](doc/images/pwe_placed.png)
 
-The picture is release 1.7's placement (run release-1.7-2).
+The picture is release 1.7's placement (run release-1.7-2; run release-1.7-3 placed it byte
+for byte the same).
 
 This is release 1.7, revision 0x50570104 of the block. It mends one fault of release 1.6
 (`doc/interface.rst`, "Revisions"; `doc/design_review.rst`, "Release 1.7"):
@@ -38,8 +39,8 @@ views").
 
 One `make signoff` from an empty build folder synthesizes `rtl/`, lays out release 1.4 and
 signs it off on `signoff/pwe.toml`, then lays out the patched copy and signs it off on
-`signoff/pwe_eco.toml`, with the project's own checks on each layout. Run release-1.7-2 on
-the release commit bca3472 rebuilt release 1.4's layout byte for byte and ended in
+`signoff/pwe_eco.toml`, with the project's own checks on each layout. Run release-1.7-3 on
+the release commit 8102546 rebuilt release 1.4's layout byte for byte and ended in
 **SIGNOFF OPEN** on each: release 1.4 on its listed area goal, and release 1.7 on its listed
 area goal (20,504 um2 against 20,000) and power goal (139.2 mW against 137.2, on the
 workload run of release 1.6's testbench). The own checks pass on both layouts. Release 1.7
@@ -51,13 +52,12 @@ clock tree path (integration notes, section "Timing views against sign-off";
 
 ## Targets and results
 
-Every figure is that of release 1.7's layout in run `release-1.7-2` (`runs/release-1.7.rst`),
+Every figure is that of release 1.7's layout in run `release-1.7-3` (`runs/release-1.7.rst`),
 which ran `make signoff ECO_SIGNOFF_FLAGS=--record` and then `make handoff check_handoff`
-from a clean clone of the release commit bca3472, with the locked files beside it and
-`build/` on a new empty folder. Later commits change documents, records and pending rows,
-and make the ECO stage build its list of tree buffer masters once (37daa68); run ci-29 on
-a177a5d rebuilt both layouts byte for byte. A figure marked estimate rests on the kit's typical-only memory views or
-their power (specification, section "Memory views").
+from a clean clone of the release commit 8102546, with the locked files beside it and
+`build/` on a new empty folder. Later commits change documents and records only; run ci-30
+on 2d0c1c6 rebuilt both layouts byte for byte. A figure marked estimate rests on the kit's
+typical-only memory views or their power (specification, section "Memory views").
 
 | target | specification | release 1.7 |
 |---|---|---|
@@ -76,7 +76,7 @@ their power (specification, section "Memory views").
 | router violations, DRC, LVS | none, no class beyond a stock block's, clean | 0, pass, pass |
 | testbench, coverage, mutants | every run, sign-off bars | pass, 99.5% and 99.3%, 29 of 30 and 19 of 20 in control |
 | bank read path, each bank, every stage and gate enable (own check) | 5 cycles, no exception | worst +34.6 ps (bank 10, request stage), estimate |
-| clock-path slew, every tree pin (own check) | 60 ps, each corner and mode | 54.2, 47.2, 45.5 ps at SS, TT, FF |
+| clock-path slew, every pin of the clock network (own check, on sign-off's extraction) | 60 ps, each corner and mode | 56.2, 53.4, 52.1 ps at SS, TT, FF (`clkbuf_3_1_0__036139_/A`) |
 | scan (own check) | full scan, 18 chains | all 18 shift, every `scan_out` known after reset |
 | cells the layout adds (own check) | at most 4,000 hold buffers and 25,000 buffers and inverters | 3,245 hold buffers; 23,954 buffers and inverters |
 | hand-off views (`make check_handoff`) | read alone, within the port budgets | **fails: input hold of `pkt_ready` at FF 2.6 ps over**; every other arc met, least 4.6 ps (input hold of `pkt_ready` at TT) |
@@ -110,9 +110,8 @@ Closed:
   and run in a checkout of its last commit e698b82 (run release-1.6-3 on e03fa8c).
 - CI: `make check` passes from a clean clone with an empty home folder, 12 of 12 steps
   (release 1.4's and ECO 4's), with sign-off's lock check passing on both configurations:
-  run ci-27 on 6eb038a in 28 minutes, before the ECO stage's change of the release commit,
-  and runs ci-28 on the release commit bca3472 in 27 minutes and ci-29 on a177a5d in 25
-  minutes, which rebuilt both layouts of run release-1.7-2 byte for byte.
+  run ci-30 on 2d0c1c6 in 39 minutes, which rebuilt both layouts of run release-1.7-3 byte
+  for byte.
 
 Open:
 
@@ -137,6 +136,11 @@ Open:
 
 Known weaknesses of release 1.7:
 
+- Sign-off's electrical check judges slew against Liberty's limit alone (320 ps), not the
+  constraints' clock-path limit of 60 ps. The clock report (own check, `make
+  clock_report`) holds every pin of the clock network to that limit at each corner and mode,
+  on OpenROAD's extraction of the final DEF, which equals sign-off's; the ECO stage judges
+  the tree's slew on the same extraction of the routed DEF (`doc/eco.rst`).
 - Sign-off's lock holds the testbench, model and design file of `rtl/` (release 1.1's, on
   revision 0x50570101). Release 1.7's testbench and model are those files with ECO 4's
   patches, which the lock does not cover.
@@ -252,7 +256,9 @@ Known weaknesses carried from earlier releases:
   worst setup path of every layout.
 - The router's own extraction reads setup and hold a few ps away from sign-off's; the ECO
   stage aims 12 ps of setup and 5 ps of hold past zero on it, with 3 ps more hold at memory
-  clock pins.
+  clock pins. It cuts long straight wires into short sections, where sign-off's keeps them
+  whole, and read long clock branches up to 13.8 ps of slew better than sign-off (run
+  slew-1), so the tree's slew is judged on OpenROAD's extraction instead.
 - The Liberty views' delay arcs are scaled by the constraints' derates after the router
   writes them, because its model leaves the derates out of delays. Their clock tree path
   arcs keep the nominal insertion delay.
@@ -318,8 +324,9 @@ eco_change` and `make eco_changes` run its stages and comparisons. Release 1.6's
 release commit c960848 (`runs/release-1.6.rst`) fails sign-off's lock check, and its
 release commit is now e03fa8c (run release-1.6-3), whose `make signoff` rebuilds release
 1.4's layout and ECO 3's; its last commit is e698b82. Release 1.7's release commit is
-bca3472 (run release-1.7-2, `runs/release-1.7.rst`); its first release run, on 28baddb, had
-the ECO stage's earlier clock split and failed `make check_handoff` on three budgets (run
-release-1.7).
+8102546 (run release-1.7-3, `runs/release-1.7.rst`). Its earlier release runs are recorded
+there: run release-1.7 on 28baddb, with the ECO stage's earlier clock split, failed `make
+check_handoff` on three budgets, and run release-1.7-2 on bca3472 built the layout whose one
+clock branch reads 64.0 ps of slew on sign-off's extraction (runs slew-1 and slew-2).
 
 The test command, which CI runs, is `make check`.
