@@ -282,3 +282,8 @@ ci-30
   As ci-29 on 2d0c1c6, after the ECO stage judges the tree's slew on OpenROAD's extraction:
   12 of 12 steps in 39 minutes, lock passing in both configurations; final DEFs 522b94fd...
   and 702e943d..., both layouts of run release-1.7-3 byte for byte.
+
+ci-31
+  As ci-30 on 9245f44, after the documents and records of run release-1.7-3: 12 of 12 steps
+  in 29 minutes, lock passing in both configurations; final DEFs 522b94fd... and
+  702e943d..., unchanged.

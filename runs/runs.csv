@@ -173,3 +173,4 @@ slew-2,8102546,own check,,,,,,,,"The clock report on the reference extraction, r
 layout-12,8102546,ECO,15.1,,7.7,,0,20504,119922,"Both layouts with the ECO stage's clock judgement on the reference extraction: release 1.4 unchanged (522b94fd..., clock report 55.3 ps at SS); release 1.7 takes clkbuf_2_1_0__036139_ to BUFx16f, clock report 56.2 / 53.4 / 52.1 ps at SS / TT / FF, none over; final DEF 702e943d...."
 release-1.7-3,8102546,sign-off,24.1,,7.6,,0,20504,119922,"Release commit, clean clone with the locked files beside it: make signoff ECO_SIGNOFF_FLAGS=--record (2 h 26 min) rebuilt release 1.4 byte for byte (SIGNOFF OPEN, area goal; clock report 55.3 ps at SS) and release 1.7 as layout-12 (final DEF 702e943d...): SIGNOFF OPEN on area 20,504 um2 and power 139.2 mW, own checks pass, clock report 56.2 / 53.4 / 52.1 ps at SS / TT / FF on sign-off's extraction; make check_handoff fails on pkt_ready's input hold at FF only (2.6 ps over). runs/release-1.7.rst."
 ci-30,2d0c1c6,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment, after the ECO stage judges the tree's slew on OpenROAD's extraction: 12 of 12 steps in 39 minutes, lock passing in both configurations; final DEFs 522b94fd... and 702e943d..., those of run release-1.7-3."
+ci-31,9245f44,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment, after the documents and records of run release-1.7-3: 12 of 12 steps in 29 minutes, lock passing in both configurations; final DEFs 522b94fd... and 702e943d..., unchanged."

@@ -55,8 +55,8 @@ clock tree path (integration notes, section "Timing views against sign-off";
 Every figure is that of release 1.7's layout in run `release-1.7-3` (`runs/release-1.7.rst`),
 which ran `make signoff ECO_SIGNOFF_FLAGS=--record` and then `make handoff check_handoff`
 from a clean clone of the release commit 8102546, with the locked files beside it and
-`build/` on a new empty folder. Later commits change documents and records only; run ci-30
-on 2d0c1c6 rebuilt both layouts byte for byte. A figure marked estimate rests on the kit's
+`build/` on a new empty folder. Later commits change documents and records only; runs ci-30
+on 2d0c1c6 and ci-31 on 9245f44 rebuilt both layouts byte for byte. A figure marked estimate rests on the kit's
 typical-only memory views or their power (specification, section "Memory views").
 
 | target | specification | release 1.7 |
@@ -110,8 +110,8 @@ Closed:
   and run in a checkout of its last commit e698b82 (run release-1.6-3 on e03fa8c).
 - CI: `make check` passes from a clean clone with an empty home folder, 12 of 12 steps
   (release 1.4's and ECO 4's), with sign-off's lock check passing on both configurations:
-  run ci-30 on 2d0c1c6 in 39 minutes, which rebuilt both layouts of run release-1.7-3 byte
-  for byte.
+  runs ci-30 on 2d0c1c6 in 39 minutes and ci-31 on 9245f44 in 29 minutes, which rebuilt
+  both layouts of run release-1.7-3 byte for byte.
 
 Open:
 
