@@ -66,7 +66,7 @@ final_timing_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) flow/report_tim
 clock_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_reference.spef $(LAYOUT_SETTINGS) scripts/clock_report.tcl $(SDC_FILES)
 bank_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) scripts/bank_read_slack.tcl $(SDC_FILES)
 gds_inputs = $(LAYOUT_DIR)/final.odb flow/gds.py
-handoff_inputs = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) flow/handoff_spef.tcl flow/handoff.tcl \
+handoff_inputs = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/final_reference.spef flow/handoff.tcl \
   flow/handoff_sdc.tcl $(SDC_FILES)
 
 .SECONDEXPANSION:
@@ -167,13 +167,14 @@ $(LAYOUT_DIR)/final.gds: $(STAMPS)/gds.md5
 	@cat $(LOGS)/gds.log
 
 # HAND-OFF VIEWS
-# OpenROAD extracts the routed DEF, as sign-off does. The router then writes the timing
-# views, one corner a session, from that extraction and a copy of the constraints without
-# the ports' driving cells, and the abstract.
+# The hand-off extraction is the reference extraction of the final DEF, which equals
+# sign-off's. The kit has one set of extraction rules, so the three corners' files hold the
+# same values. The router then writes the timing views, one corner a session, from that
+# extraction and a copy of the constraints without the ports' driving cells, and the
+# abstract.
 $(HANDOFF_DIR)/pwe_slow.spef: $(STAMPS)/handoff.md5
 	mkdir -p $(HANDOFF_DIR)
-	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl > $(LOGS)/handoff_spef.log 2>&1 \
-	  || (tail -20 $(LOGS)/handoff_spef.log; exit 1)
+	for corner in fast typical slow; do cp $(LAYOUT_DIR)/final_reference.spef $(HANDOFF_DIR)/pwe_$$corner.spef; done
 
 $(HANDOFF_DIR)/pwe.lef: $(HANDOFF_DIR)/pwe_slow.spef
 	rm -rf $(HANDOFF_DIR)/view_constraints
