@@ -10,7 +10,8 @@ the specification, section "Area and outline".
 .. image:: images/pwe_placed.png
 
 The picture is the placed layout of release 1.7 (run release-1.7-2; run release-1.7-3
-placed it byte for byte the same), without the supply straps. Coordinates are the lower left corner of an instance in die coordinates, in um.
+placed it byte for byte the same), without the supply straps. Coordinates are the lower left
+corner of an instance in die coordinates, in um.
 
 Regions
 -------

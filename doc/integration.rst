@@ -30,8 +30,8 @@ The table gives the insertion delay from the clock pin to the register clock pin
 from the clock reports of run release-1.7-3 (``scripts/clock_report.tcl``, functional mode;
 the shift mode gives the same figures), on OpenROAD's extraction of the final DEF, which
 equals sign-off's. The worst slew is taken over every pin of the clock network, against the
-constraints' limit of 60 ps on clock paths. The spread is the latest register less the earliest. The
-corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+constraints' limit of 60 ps on clock paths. The spread is the latest register less the
+earliest. The corners are the kit's: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ======  ============  =====================  ======  ==========================
 corner  clock         min / mean / max       spread  worst slew at a tree pin

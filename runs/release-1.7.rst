@@ -268,6 +268,14 @@ release-1.7-3
   8102546, which named run release-1.7-2 and were brought to this run's afterwards, with the
   same figures.
 
+handoff-1
+  ``make handoff check_handoff`` in run release-1.7-3's build, with commit 3656506's
+  Makefile, which copies the reference extraction of the final DEF to the hand-off SPEFs in
+  place of a second extraction, 15 min. The Liberty views, abstract, netlist, GDS and
+  constraints are byte for byte those of release-1.7-3, the three SPEFs the same but for the
+  date line, and the check prints the same PASS, INFO and FAIL lines: it fails on
+  ``pkt_ready``'s input hold at FF, 2.6 ps over, as before.
+
 ci-28
   ``bash .ci/run`` from a clean clone of bca3472 with the locked files beside it, an empty
   home folder and a bare environment: 12 of 12 steps in 27 minutes, lock passing in both

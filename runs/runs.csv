@@ -174,3 +174,4 @@ layout-12,8102546,ECO,15.1,,7.7,,0,20504,119922,"Both layouts with the ECO stage
 release-1.7-3,8102546,sign-off,24.1,,7.6,,0,20504,119922,"Release commit, clean clone with the locked files beside it: make signoff ECO_SIGNOFF_FLAGS=--record (2 h 26 min) rebuilt release 1.4 byte for byte (SIGNOFF OPEN, area goal; clock report 55.3 ps at SS) and release 1.7 as layout-12 (final DEF 702e943d...): SIGNOFF OPEN on area 20,504 um2 and power 139.2 mW, own checks pass, clock report 56.2 / 53.4 / 52.1 ps at SS / TT / FF on sign-off's extraction; make check_handoff fails on pkt_ready's input hold at FF only (2.6 ps over). runs/release-1.7.rst."
 ci-30,2d0c1c6,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment, after the ECO stage judges the tree's slew on OpenROAD's extraction: 12 of 12 steps in 39 minutes, lock passing in both configurations; final DEFs 522b94fd... and 702e943d..., those of run release-1.7-3."
 ci-31,9245f44,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment, after the documents and records of run release-1.7-3: 12 of 12 steps in 29 minutes, lock passing in both configurations; final DEFs 522b94fd... and 702e943d..., unchanged."
+handoff-1,3656506,hand-off,,,,,,,,"make handoff check_handoff in release-1.7-3's build with the hand-off SPEF copied from the reference extraction: views, abstract and constraints byte for byte the same, SPEFs the same but for the date line, the same check lines (pkt_ready hold at FF 2.6 ps over, as before)."

@@ -55,9 +55,12 @@ clock tree path (integration notes, section "Timing views against sign-off";
 Every figure is that of release 1.7's layout in run `release-1.7-3` (`runs/release-1.7.rst`),
 which ran `make signoff ECO_SIGNOFF_FLAGS=--record` and then `make handoff check_handoff`
 from a clean clone of the release commit 8102546, with the locked files beside it and
-`build/` on a new empty folder. Later commits change documents and records only; runs ci-30
-on 2d0c1c6 and ci-31 on 9245f44 rebuilt both layouts byte for byte. A figure marked estimate rests on the kit's
-typical-only memory views or their power (specification, section "Memory views").
+`build/` on a new empty folder. Later commits change documents and records, and take the
+hand-off SPEF from the reference extraction rather than extracting the final DEF a second
+time (3656506; run handoff-1 gave the same views, and the same SPEF but for its date line).
+Runs ci-30 on 2d0c1c6 and ci-31 on 9245f44 rebuilt both layouts byte for byte. A figure
+marked estimate rests on the kit's typical-only memory views or their power (specification,
+section "Memory views").
 
 | target | specification | release 1.7 |
 |---|---|---|
@@ -139,8 +142,7 @@ Known weaknesses of release 1.7:
 - Sign-off's electrical check judges slew against Liberty's limit alone (320 ps), not the
   constraints' clock-path limit of 60 ps. The clock report (own check, `make
   clock_report`) holds every pin of the clock network to that limit at each corner and mode,
-  on OpenROAD's extraction of the final DEF, which equals sign-off's; the ECO stage judges
-  the tree's slew on the same extraction of the routed DEF (`doc/eco.rst`).
+  on OpenROAD's extraction of the final DEF, which equals sign-off's (`doc/eco.rst`).
 - Sign-off's lock holds the testbench, model and design file of `rtl/` (release 1.1's, on
   revision 0x50570101). Release 1.7's testbench and model are those files with ECO 4's
   patches, which the lock does not cover.
