@@ -295,3 +295,8 @@ ci-31
   As ci-30 on 9245f44, after the documents and records of run release-1.7-3: 12 of 12 steps
   in 29 minutes, lock passing in both configurations; final DEFs 522b94fd... and
   702e943d..., unchanged.
+
+ci-32
+  As ci-31 on d0a489a, after the hand-off SPEF is taken from the reference extraction: 12 of
+  12 steps in 29 minutes, lock passing in both configurations; final DEFs 522b94fd... and
+  702e943d..., unchanged.

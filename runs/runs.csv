@@ -175,3 +175,4 @@ release-1.7-3,8102546,sign-off,24.1,,7.6,,0,20504,119922,"Release commit, clean 
 ci-30,2d0c1c6,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment, after the ECO stage judges the tree's slew on OpenROAD's extraction: 12 of 12 steps in 39 minutes, lock passing in both configurations; final DEFs 522b94fd... and 702e943d..., those of run release-1.7-3."
 ci-31,9245f44,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment, after the documents and records of run release-1.7-3: 12 of 12 steps in 29 minutes, lock passing in both configurations; final DEFs 522b94fd... and 702e943d..., unchanged."
 handoff-1,3656506,hand-off,,,,,,,,"make handoff check_handoff in release-1.7-3's build with the hand-off SPEF copied from the reference extraction: views, abstract and constraints byte for byte the same, SPEFs the same but for the date line, the same check lines (pkt_ready hold at FF 2.6 ps over, as before)."
+ci-32,d0a489a,CI,,,,,,,,"bash .ci/run from a clean clone with the locked files beside it, an empty home folder and a bare environment, after the hand-off SPEF is taken from the reference extraction: 12 of 12 steps in 29 minutes, lock passing in both configurations; final DEFs 522b94fd... and 702e943d..., unchanged."

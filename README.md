@@ -58,7 +58,8 @@ from a clean clone of the release commit 8102546, with the locked files beside i
 `build/` on a new empty folder. Later commits change documents and records, and take the
 hand-off SPEF from the reference extraction rather than extracting the final DEF a second
 time (3656506; run handoff-1 gave the same views, and the same SPEF but for its date line).
-Runs ci-30 on 2d0c1c6 and ci-31 on 9245f44 rebuilt both layouts byte for byte. A figure
+Runs ci-30 on 2d0c1c6, ci-31 on 9245f44 and ci-32 on d0a489a rebuilt both layouts byte for
+byte. A figure
 marked estimate rests on the kit's typical-only memory views or their power (specification,
 section "Memory views").
 
@@ -113,8 +114,9 @@ Closed:
   and run in a checkout of its last commit e698b82 (run release-1.6-3 on e03fa8c).
 - CI: `make check` passes from a clean clone with an empty home folder, 12 of 12 steps
   (release 1.4's and ECO 4's), with sign-off's lock check passing on both configurations:
-  runs ci-30 on 2d0c1c6 in 39 minutes and ci-31 on 9245f44 in 29 minutes, which rebuilt
-  both layouts of run release-1.7-3 byte for byte.
+  runs ci-30 on 2d0c1c6 in 39 minutes, ci-31 on 9245f44 and ci-32 on d0a489a (after the
+  hand-off SPEF change) in 29 minutes each, which rebuilt both layouts of run release-1.7-3
+  byte for byte.
 
 Open:
 
