@@ -59,9 +59,8 @@ from a clean clone of the release commit 8102546, with the locked files beside i
 hand-off SPEF from the reference extraction rather than extracting the final DEF a second
 time (3656506; run handoff-1 gave the same views, and the same SPEF but for its date line).
 Runs ci-30 on 2d0c1c6, ci-31 on 9245f44 and ci-32 on d0a489a rebuilt both layouts byte for
-byte. A figure
-marked estimate rests on the kit's typical-only memory views or their power (specification,
-section "Memory views").
+byte. A figure marked estimate rests on the kit's typical-only memory views or their power
+(specification, section "Memory views").
 
 | target | specification | release 1.7 |
 |---|---|---|
